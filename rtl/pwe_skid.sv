@@ -1,0 +1,58 @@
+module pwe_skid #(
+  parameter int WIDTH = 1
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic in_valid,
+  output logic in_ready,
+  input logic [WIDTH-1:0] in_data,
+  output logic out_valid,
+  input logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [WIDTH-1:0] skid_data;
+  logic skid_valid;
+  logic accept;
+  logic advance;
+  logic skid_valid_next;
+
+  assign accept = in_valid & in_ready;
+  assign advance = out_ready | ~out_valid;
+
+  // a beat waits in the skid entry while the output is stalled
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (advance) begin
+      skid_valid_next = 1'b0;
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (advance) begin
+        out_valid <= skid_valid | accept;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready <= ~skid_valid_next;
+    end
+  end
+
+  // data
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
