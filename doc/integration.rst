@@ -1,0 +1,119 @@
+Goldeneye-PWE integration notes
+===============================
+
+Goldeneye-PWE is delivered as one hard block, ``goldeneye_pwe``, for ASAP7. The chip holds eight copies,
+each beside its own network MAC and MACsec block, which fills the notch of the block's L-shaped outline.
+Ports, registers and reset behaviour are given in Goldeneye-PWE interface, and the design in
+Goldeneye-PWE specification.
+
+Clocks
+------
+
+========  ========  ======================================================
+Clock     Period    Use
+========  ========  ======================================================
+``clk``   711.1 ps  every stream port, the data path and the register file
+``pclk``  10 ns     the APB slave only, asynchronous to ``clk``
+both      10 ns     scan shift (``shift`` mode)
+========  ========  ======================================================
+
+Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
+variation. The block's own trees start at the clock pins. The chip must deliver ``clk`` to the block
+and to the registers at the far end of each stream port (network MAC, traffic manager, access side)
+with a skew that fits inside the port budgets below. The two clocks need no phase relation, because
+every crossing inside the block is synchronized.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and may be driven asynchronously. Each is synchronized in its
+own domain for assertion and release, and must stay low for at least two cycles of its clock. The two
+resets may be applied in any order or alone. After ``rst_n`` the block sweeps its MAC table for 2,048
+cycles of ``clk`` (1.46 us) before any ``tready`` rises. In ``test_mode`` the synchronizers are bypassed
+and the ports drive the resets directly.
+
+Port timing
+-----------
+
+The budget is the part of the clock cycle that belongs to the logic outside the block, on inputs and on
+outputs. It is measured from the mean clock arrival at the block's port registers, with 0 as the
+minimum delay. Every stream input goes straight to a register and every output comes from one, so the
+outside logic must keep to its budget for each of them. Inputs are timed with a BUFx4 driver and
+outputs with a 10-fF load.
+
+=============================================  ======================  ======  ============================
+Port                                           Edge of block           Budget  Mode
+=============================================  ======================  ======  ============================
+``acc_in_*``                                   west                    285 ps  ``func``
+``apb_*``                                      west                    4 ns    ``func``, in ``pclk``
+``tm_in_*``, ``tm_ac_out_*``, ``tm_pw_out_*``  south                   355 ps  ``func``
+``net_in_*``                                   notch, vertical 320 ps          ``func``
+``net_out_*``                                  notch,                  320 ps  ``func``
+                                               horizontal
+every port                                     as above                4 ns    ``shift``, both clocks 10 ns
+=============================================  ======================  ======  ============================
+
+Pins and outline
+----------------
+
+The outline is an L. Its bounding box is 465 by 310 um (3:2), and the notch at the northeast corner is
+186 um wide and 139.5 um tall (40% by 45%). The notch belongs to the network MAC and MACsec block, and
+the block places nothing there. The LEF abstract gives the outline as the L.
+
+=======================  ====  ========================================  =============
+Port group               Pins  Edge and span                             Mean pitch
+=======================  ====  ========================================  =============
+``acc_in_*``, ``apb_*``  395   west, y 0 to 143 um, below the MAC table  0.36 um
+``tm_in_*``              317   south, under the encap, x 150 to 275 um   0.39 um
+``tm_ac_out_*``,         666   south, under the resolver, x 0 to 150 um  0.23 um
+``tm_pw_out_*``
+``net_in_*``             293   notch's vertical edge, 139.5 um           0.48 um
+``net_out_*``            293   notch's horizontal edge, west end         within 186 um
+=======================  ====  ========================================  =============
+
+A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42). The APB port has 84 pins.
+``net_in`` and ``net_out`` face the network MAC across the notch's edges, so the chip needs no routing
+around the block for them.
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M9, placed over every channel and every macro
+column and at most 40 um apart elsewhere. M8 meshes them inside the block. The chip grid connects to the
+M9 straps from above. Signals use M1 to M7 only, so M8 and M9 over the block belong to power.
+
+The specification allows a static IR drop of 3% on each rail, and the block closes that figure from
+its M9 pins down to the cells. The chip's grid down to those pins adds its own drop, so the chip team
+must hold its share of the supply budget above the block's pins. The memory release gives 103.5 mW of
+static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
+
+Scan
+----
+
+===========================================================  ============================================
+Port                                                         Use
+===========================================================  ============================================
+``scan_en``                                                  shift enable; also opens every clock gate
+``test_mode``                                                bypasses both reset synchronizers
+``scan_in[14:0]``                                            inputs of chains 0 to 14, clocked by ``clk``
+``scan_in[15]``                                              input of chain 15, clocked by ``pclk``
+``scan_out[15:0]`` chain outputs, same clocks as the inputs
+===========================================================  ============================================
+
+Sixteen chains are stitched by location in the layout, and no chain mixes the two clocks. Shift runs at
+100 MHz on both clocks with 4 ns of port budget. ``scan_en`` and ``test_mode`` must be 0 in functional
+mode.
+
+Hand-off views
+--------------
+
+====================  ==========================================================
+View                  Contents
+====================  ==========================================================
+GDS                   the block's layout, with the kit's cells and macros merged
+LEF abstract          the L outline, pins, obstructions and M9 supply pins
+Liberty timing model  one for each corner, made from the routed block
+Netlist               the final Verilog netlist with scan stitched
+SPEF                  extracted parasitics of each corner
+SDC                   the constraints of ``func`` and ``shift``
+====================  ==========================================================
