@@ -1,0 +1,589 @@
+Goldeneye-PWE specification
+===========================
+
+Goldeneye-PWE is the Ethernet pseudowire and VPLS engine of a chip that carries eight of them. Each engine
+carries 200 Gb/s in each direction between the access circuits, the network and the traffic manager. On the
+network side it removes the pseudowire header, puts the frames of each pseudowire back in order and
+forwards them. On the access side it forwards by MAC address within a VPLS instance and floods unknown
+destinations through the traffic manager. Frames that the traffic manager sends to a pseudowire get their
+outer header, labels and control word here.
+
+The block is one flat level of about 86,000 cells and 42 SRAM macros on ASAP7. It closes at 1.40625 GHz
+(711.1 ps) at the SS corner (0.63 V, 100 C). This release moves the reorder buffer from eight macros of 256
+words by 256 bits, which the current memory release withdraws, onto sixteen 256x128 macros with the same 64 KB.
+The other memories keep their shapes.
+
+Names
+-----
+
+====================  ============================================================================
+Item                  Name
+====================  ============================================================================
+Top module            ``goldeneye_pwe``, one flat level
+Sizing parameter      ``REORDER_CONTEXTS``, 16 to 96, planned 64
+Main clock and reset  ``clk`` (711.1 ps), ``rst_n`` (active low)
+APB clock and reset   ``pclk`` (10 ns, asynchronous to ``clk``), ``presetn`` (active low)
+Synchronized resets   ``rst_sync_n`` in ``clk``, ``presetn_sync_n`` in ``pclk``
+Modes                 ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both at 1, both
+                      clocks at 10 ns)
+Scan ports            ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+Shared types          package ``pwe_pkg`` (``beat_t``, ``descriptor_t``, ``cfg_t``, ``tbl_req_t``,
+                      event numbers ``EV_*``)
+====================  ============================================================================
+
+Clocks and resets
+-----------------
+
+``clk`` runs the whole data path, the tables and the register file. ``pclk`` runs only the APB slave,
+which hands every access to ``clk`` through a four-phase request and acknowledge. The two clocks have no
+phase relation.
+
+Each reset passes through its own synchronizer (``pwe_reset_sync``), two flops in its own domain with no
+asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset
+falls at the second rising edge of its clock after the port falls, and rises at the second edge after
+the port rises. It is the only reset that any register, clock-gate enable, ``tready`` gate or SRAM
+write enable sees. Every register has a synchronous reset. In ``test_mode`` both synchronizers are bypassed, so the reset ports drive their
+domains directly during scan.
+
+A reset port must stay low for at least two cycles of its clock. ``rst_n`` alone resets the data path,
+the register file and the counters, and sweeps the MAC table. ``presetn`` alone resets only the APB
+slave. What each of them does at the ports is given in Goldeneye-PWE interface, section Resets.
+
+Ports
+-----
+
+Six AXI4-Stream ports of 256 bits carry 32 bytes a cycle, and a 32-bit APB4 slave carries configuration,
+table access and counters. Every stream input goes straight to a register at the block edge, every output
+comes straight from a register, and every input ``tready`` comes from registers of a two-entry skid
+buffer (``pwe_skid``) through one AND gate, so no combinational path crosses the block.
+
+==============  ====  =====================================================  ======================  ======
+Port prefix     Dir   Carries                                                Edge                    Budget
+==============  ====  =====================================================  ======================  ======
+``acc_in_``     in    frames from access circuits                            west                    285 ps
+``net_in_``     in    encapsulated frames from the network MAC               notch, vertical edge    320 ps
+``net_out_``    out   encapsulated frames to the network MAC                 notch, horizontal edge  320 ps
+``tm_in_``      in    frames from the traffic manager to pseudowires         south                   355 ps
+``tm_ac_out_``  out   frames from access circuits, with their descriptor     south                   355 ps
+``tm_pw_out_``  out   decapsulated frames from pseudowires, with descriptor  south                   355 ps
+``apb_``        both  APB4 slave in ``pclk``                                 west                    4 ns
+==============  ====  =====================================================  ======================  ======
+
+Every signal, ``tuser`` field and register is given in Goldeneye-PWE interface.
+
+Units and pipeline
+------------------
+
+================  ======================  ==========================================================
+Unit              Module                  Function
+================  ======================  ==========================================================
+Network receive   ``pwe_decap``           parses the outer header, maps the label to a pseudowire,
+                                          checks the control word, strips the header
+Reorder           ``pwe_reorder``,        passes in-order frames, buffers out-of-order frames in
+                  ``pwe_reorder_buffer``  256-byte chunks and releases them in order
+Access receive    ``pwe_access_rx``       takes access frames and forms the two lookup keys
+Resolver          ``pwe_resolver``        merges both receive streams into the lookup slots and
+                                          builds the descriptor
+MAC table         ``pwe_mac_table``,      one lookup a cycle, learning, refresh, ageing, reset sweep
+                  ``pwe_mac_learn``
+Network transmit  ``pwe_encap``           adds the outer header, label and control word with its
+                                          sequence number
+Control           ``pwe_apb``,            APB slave in ``pclk``, registers, counters and indirect
+                  ``pwe_registers``       table access in ``clk``
+Wrappers          ``pwe_sram_<shape>``,   every macro, clock gate, synchronizer and port buffer is
+                  ``pwe_clock_gate``,     instantiated only through these
+                  ``pwe_sync``,
+                  ``pwe_reset_sync``,
+                  ``pwe_skid``
+================  ======================  ==========================================================
+
+The top instantiates a skid buffer on each stream port (``u_acc_skid``, ``u_net_in_skid``,
+``u_tm_in_skid``, ``u_net_out_skid``, ``u_tm_ac_skid``, ``u_tm_pw_skid``), the units (``u_decap``,
+``u_reorder`` with ``u_buffer`` inside, ``u_access_rx``, ``u_resolver``, ``u_mac_table``,
+``u_mac_learn``, ``u_encap``, ``u_apb``, ``u_registers``) and the two reset synchronizers
+(``u_rst_sync``, ``u_preset_sync``). The floorplan finds the macros by these names.
+
+Between units a stream is a valid and ready pair with a ``beat_t`` beat and a metadata bundle that is
+valid with the first beat. A ready signal may be combinational inside a unit, but between two units it
+passes through at most one multiplexer before a register.
+
+Data flow
+---------
+
+The block has three paths.
+
+1. ``net_in`` to ``pwe_decap``, ``pwe_reorder``, ``pwe_resolver`` and ``tm_pw_out``. Frames arrive
+   encapsulated and leave as the customer frame, whose byte 0 is the inner destination MAC address.
+2. ``acc_in`` to ``pwe_access_rx``, ``pwe_resolver`` and ``tm_ac_out``. Frames pass unchanged with a
+   descriptor in ``tuser``.
+3. ``tm_in`` to ``pwe_encap`` and ``net_out``. The traffic manager names the pseudowire and the frame
+   length on the first beat.
+
+A frame filter behind each input skid buffer drops every beat after a reset until a first-beat bit, so
+the units see whole frames only. With ``forward_enable`` at 0 the filter drops whole frames, decided on
+the first beat, and counts them (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
+``EV_TM_DISABLED_DROP``). The units never look at ``forward_enable``.
+
+The resolver serves both receive paths. Both MAC addresses are in the first beat, but the descriptor
+rides on the first beat too, so the resolver holds each frame (about 12 beats a stream) while its two
+lookups and the instance and flood-member reads complete.
+
+An errored input frame (``tuser[1]`` on its last beat) leaves with its error bit set and is never
+learned from. Where the frame is still whole inside the block, in the reorder buffer or as a one-beat
+frame in the encap, it is dropped and counted instead.
+
+Network receive
+---------------
+
+``pwe_decap`` accepts an Ethernet header with at most one VLAN tag, followed either by an MPLS stack
+(EtherType 0x8847) or by IPv4 without options and unfragmented, UDP with destination port 6635 and then
+the MPLS stack. The first label with the bottom-of-stack bit, among at most three, is the pseudowire
+label. The pseudowire number is that label minus ``label_base``. The receive context of the pseudowire
+gives its instance, whether it may learn, whether a control word follows the label and whether it is
+sequenced. The header, with the control word, is removed by a byte rotator, which takes two stages for
+256 bits, and the frame leaves with byte 0 the inner destination MAC address. The parse rules and the
+receive context format are given in Goldeneye-PWE interface, section Network receive.
+
+Every frame is counted once by the decap, as passed or as dropped for its header, its label or its
+control word. An errored frame is parsed and passed like a clean one.
+
+Sequence numbers and reordering
+-------------------------------
+
+Sequence numbers follow the pseudowire control word. The number after 65535 is 1 on transmit and
+receive alike, because both increments add the carry out of bit 15 back into bit 0. A frame is sequenced
+when its receive context enables sequencing and the control word and its number is not 0. Any other
+frame is passed at once without a check and changes no state. The offset of a sequenced frame is
+*d* = (*s* - expected) mod 65535, from 0 to 65534, which puts the numbers 1 to 65535 on one circle.
+
+The receive context of each pseudowire holds its expected number and its run of stale frames. A
+pseudowire that has frames waiting also holds one of ``REORDER_CONTEXTS`` reorder contexts, taken at its
+first out-of-order frame and given back when nothing is buffered and no flush runs. The contexts sit in
+flops, because every one is matched against each arriving frame and has its gap timed in parallel. A
+context holds the live expected number and stale run, the state of its 64 slots and its gap timer, and
+its slot pointers give the head chunk of the frame in each slot.
+
+The reorder buffer holds 64 KB as 256 chunks of 256 bytes. A chunk is 8 words of 32 bytes, and word
+*i* of chunk *c* lies in bank (*c* + *i*) mod 8, so the words of a frame fall in consecutive banks. The
+chunk links give each chunk its successor, the byte count of its last word and the error bit of the
+frame. A chunk is always owned by exactly one of the free list, the frame being written, a frame held
+for resynchronization, a frame waiting in a slot or the frame being released.
+
+Each sequenced frame is classed on its first beat.
+
+=================  ===============  ==========================================================================
+*d*                Class            Action
+=================  ===============  ==========================================================================
+0                  in order         passed at once (cut-through), expected set to *s* + 1
+1 to 63            in window        buffered in slot *d*, or forwarded at once when no context is free
+64 to 32767        beyond window    held in the buffer for resynchronization
+32768 to 65534     stale            dropped, and counted in the stale run if its last beat is clean
+=================  ===============  ==========================================================================
+
+These settled rules complete the table.
+
+* A frame whose slot is already taken, including *d* = 0 while the frame numbered expected is buffered,
+  is a duplicate and is dropped and counted as stale.
+* Every frame that is neither stale nor beyond the window clears the stale run when it is classed,
+  whatever its error bit. An errored stale frame leaves the run as it is.
+* Buffered frames leave in sequence order as soon as the frame numbered expected is present and
+  completely received, and expected advances by one for each. A buffered frame that ended errored is
+  dropped at release and counted, and expected still advances past it.
+* An in-window frame of a pseudowire without a context, when every context is taken, is forwarded at
+  once and expected is set to *s* + 1. A late frame of the gap is then stale.
+* A frame beyond the window, or a stale frame that arrives with a run of 7, is held in the buffer until
+  its last beat. If that beat is clean, every buffered frame of the pseudowire is released in order with
+  its gaps skipped, the held frame follows, expected becomes *s* + 1 and the run 0. If it is errored,
+  the frame is dropped and counted and no state changes. A held frame changes no state when it arrives.
+* While a context waits on a missing number with a later frame buffered, its gap timer runs. After
+  ``reorder_timeout`` x 64 cycles the context skips to its next buffered frame. The timer ticks every 64
+  cycles, so the skip comes between (*T* - 1) x 64 and *T* x 64 cycles after the gap began, plus up to
+  about 8. A gap begins when expected changes, or the context is taken, and the frame numbered expected is
+  absent. A new timeout applies to gaps that begin after it is written.
+* When fewer than 64 chunks are free and no frame is ready to release, the context that has waited
+  longest on a gap skips it in the same way, so a full buffer cannot stop the release. Within one timer
+  tick the choice is free. If the buffer runs out while a frame is written, the rest of the frame is
+  discarded and the frame is marked errored, and a frame that finds no chunk is dropped the same way, its
+  slot becoming a gap again.
+* A sequence command for a pseudowire that holds a context first flushes the context in order, as a
+  resynchronization does, and then sets expected.
+
+Frames of one pseudowire leave in sequence order. Frames of different pseudowires leave in the order of
+their decisions, cut-through frames at arrival and buffered frames at release, and a frame is never
+interleaved with another. The reset value of ``reorder_timeout``, 256 ticks, is 16,384 cycles or
+11.65 us, while 200 Gb/s fills the 64 KB buffer in 2.6 us, so under load a gap is usually skipped because
+the buffer fills before it times out.
+
+After ``rst_n`` every context is free and the buffered frames are gone. The live expected number and
+stale run of a context are lost, and its receive context still holds the values from when the context was
+taken. Such a pseudowire resynchronizes through the stale run or a frame beyond the window, or by a
+sequence command.
+
+MAC table and learning
+----------------------
+
+The MAC table holds 8,192 entries in four hashed ways of 2,048 rows. Its key is the instance and the MAC
+address, 56 bits, and each way folds its own rotation of the key into an 11-bit row. An entry of 78 bits,
+held in two 2048x39 macros (``u_sram_lo``, ``u_sram_hi``), contains the key, the destination (an access
+circuit or a pseudowire, 11 bits), a 2-bit age, a valid bit and a static bit. The entry format, the hash
+functions and the learning rules are given in Goldeneye-PWE interface, sections Learning and ageing and
+MAC entry.
+
+The table makes one operation a cycle, a lookup or an update's read or write. Each frame takes two
+lookup slots, the destination first and then the source. Forwarding lookups always win the slot, and
+learning, ageing and APB access of the table use only the slots that forwarding leaves free, so
+forwarding never waits for learning. The lookup takes exactly 5 cycles, as given under Budgets.
+
+A source lookup can give a learn candidate, which waits in a holding register of its stream until the
+frame's last beat and is discarded if that beat is errored. The two holding registers feed a learn queue
+of 4 entries, which discards a candidate equal to one pending and counts one that finds the queue full.
+
+Only one table update is in flight at a time, and it is held from its read to its write. A learn reads
+its set by key and then writes a new entry, a move or a refresh. An ageing step reads one entry and
+writes it back one step older, or invalid once it is at age 3. An APB access of table 3 waits for the
+update in progress and then comes first. Because nothing writes the table between an update's read and
+its write, a learn, a refresh, an ageing step and an APB write never overwrite each other, and a
+duplicate learn that slipped past the queue ends as a refresh or as nothing. Lookups continue in every
+slot that no update takes.
+
+A learn into a set whose four ways are valid replaces the way that is not static with the highest age.
+With four static entries the learn is dropped and counted. With random keys the first set with four
+valid ways appears at about 3,500 entries (43%), and 1% of new keys meet a full set at about 5,300
+entries (65%). Sequential MAC addresses in one instance fill all 8,192 entries without a conflict.
+Learning only fails at a set of four static entries, because a learn into a full set replaces an entry.
+
+Ageing takes one entry a step, one step every ``age_period`` cycles, and walks all 8,192 entries in
+turn. An entry that is not refreshed is removed between 3 and 4 full walks after it was last written.
+The 16-bit period gives at most about 1.5 s.
+
+After ``rst_n`` the MAC table writes every row of its eight macros to 0, one row a cycle for 2,048
+cycles, and then raises its sweep-done level. Static entries are lost with the others. The ports accept
+no transfer until the sweep is done.
+
+Forwarding
+----------
+
+The resolver takes both receive streams into the lookup slots and builds the descriptor from the
+destination lookup, the instance table and the source. A destination found in the table is forwarded as
+known unicast to that access circuit or pseudowire. Broadcast, multicast and unknown destinations are
+flooded through the traffic manager with the instance's flood list. A point-to-point instance sends every
+frame to the fixed destination of its side. A frame from a pseudowire is marked split horizon, so the
+traffic manager floods it to access circuits only, and a known unicast to a pseudowire from a
+pseudowire becomes such a flood. The flood-member word is read only to drop a flood that would reach no
+one. Frames from access circuits leave on ``tm_ac_out`` and frames from pseudowires on ``tm_pw_out``, in
+their order of arrival. The exact decision is given in Goldeneye-PWE interface, section Forwarding.
+
+Encapsulation
+-------------
+
+``pwe_encap`` is cut-through and keeps the order of ``tm_in``. It takes the pseudowire number and frame
+length from ``tm_in_tuser`` and reads the transmit context of the pseudowire, which gives the pseudowire
+label with its traffic class and TTL, the template index and length, the control word and sequencing
+flags, the kind (MPLS over Ethernet or MPLS in UDP over IPv4) and the last sequence number sent. The
+template, up to 46 of its 48 bytes, holds the outer Ethernet header with any VLAN tags and either the
+tunnel labels or the IPv4 and UDP headers. The encap copies the first *L* bytes of the template, sets
+the IPv4 total length and checksum and the UDP length from the frame length, adds the pseudowire label
+and the control word, and shifts the frame behind them. The output bytes are given in Goldeneye-PWE
+interface, section Network transmit.
+
+The template length is 14 bytes plus a whole number of words of 4 bytes, so every shift of the frame is
+a multiple of 4 bytes plus 2, and the byte shifter needs one 8-way step. The header is computed from the
+frame length in ``tuser``, and the frame itself is never trimmed or padded to that length.
+
+Templates are read at most once every three cycles. A frame that leaves in three beats or more keeps the
+output busy while the next template is read, so every frame of 60 bytes or more is carried at 200 Gb/s.
+
+The sequence number is a one-cycle loop when frames of one pseudowire follow each other. Every frame in
+flight is compared on its pseudowire number one stage ahead, so the loop holds only a select and a
+16-bit increment, and the orders A, A and A, B, A on one pseudowire both get consecutive numbers. The
+context holds the last number sent, so a context written with 0 starts at 1.
+
+Control plane
+-------------
+
+``pwe_apb`` is the APB4 slave in ``pclk``. It hands each access to ``clk`` as a request level with the
+address and data held stable, and completes the APB transfer when the acknowledge level returns. The
+four levels that cross, request, acknowledge, ready and busy, pass through two-flop synchronizers
+(``pwe_sync``) without reset.
+
+``pwe_registers`` holds the configuration (``cfg_t``), the indirect table access and an event counter
+for each ``EV_*`` bit. Every unit drives one-cycle pulses on its own event bits, and the top ORs them.
+
+The configuration reaches every unit as ``cfg``. The ``block_ready`` level is high when
+``rst_sync_n`` is high and the MAC table's sweep is done. It gates every input ``tready``, and the APB
+side sees it through a synchronizer as the ready level.
+
+An indirect table access drives one ``tbl_req_t`` to every unit that owns a table and holds it until
+the owner answers with a one-cycle ``tbl_ack`` and its read data. An owner ignores the table numbers it
+does not own, drives zero on its read data outside the acknowledge cycle, and serves the request in a
+free slot of its own pipeline under the same address compare as the traffic updates.
+
+Memories
+--------
+
+=================  ================  =====  ====================================================  ==============
+Memory             Macro             Count  Organization                                          Unit
+=================  ================  =====  ====================================================  ==============
+Reorder buffer     fakeram_256x128   16     8 banks of 2 macros, 2,048 words of 32 bytes, 64 KB   reorder
+Slot pointers      fakeram_256x64    2      one per 32 contexts, 64 slots of an 8-bit head chunk  reorder
+Chunk links        fakeram7_256x32   1      next chunk, last-word byte count, error bit           reorder
+Receive contexts   fakeram_256x64    4      1,024 pseudowires of 64 bits                          decap, reorder
+Transmit contexts  fakeram_256x64    4      1,024 pseudowires of 64 bits                          encap
+Header templates   fakeram_256x128   3      256 templates of 48 bytes                             encap
+MAC table          fakeram7_2048x39  8      4 ways of 2 macros, 2,048 entries of 78 bits each     MAC table
+Instance table     fakeram7_256x34   2      256 instances of 68 bits                              resolver
+Flood members      fakeram7_256x32   2      256 words of 64 bits                                  resolver
+=================  ================  =====  ====================================================  ==============
+
+The count is 42 at 64 contexts. A slot-pointer macro serves 32 contexts, because a context has 64 slots
+of 8 bits, which fill 8 words of 64 bits, and 32 contexts fill 256 words. Above 64 contexts a third
+slot-pointer macro is needed, and the floorplan must place it.
+
+The reorder buffer keeps its capacity and its bank structure. Each bank now pairs a low and a high
+256x128 macro (``u_sram_lo``, ``u_sram_hi``) read with one address, which give the 256-bit word of the
+withdrawn macro. Sixteen macros of 256 words by 128 bits hold 16 x 4 KB = 64 KB, the same as eight
+macros of 256 words by 256 bits, and their area (22,470 um2) is within 1% of the old (22,340 um2). Each
+macro drives half the bits of a word, so the bank multiplexer stays 8 to 1 for each bit and the read
+keeps the 4 cycles planned for the withdrawn macro. Twice as many macros now feed that multiplexer, and
+each column of the buffer is two macros tall. A set-up script builds the memory list from the installed
+kit without the withdrawn shape, and the build stops on any reference to it.
+
+The slot-pointer, chunk-link and both context memories have no write mask, so every update is a
+read-modify-write. Each of them has a write-back register with an address compare against every update
+in flight, so a read of a word still being written gets the pending data.
+
+Every macro has a one-cycle read. Its read data is undefined after a cycle without a read and after a
+write, so each reader registers what it needs.
+
+Budgets
+-------
+
+Frame rate
+~~~~~~~~~~
+
+The shortest Ethernet frame is 64 bytes, or 84 bytes on the line with preamble and gap. At 200 Gb/s
+it arrives every 84 x 8 / 200 = 3.36 ns, which is 297.6 Mframe/s in each direction. On the ports a
+frame has no FCS, so this frame is 60 bytes long there.
+
+Lookup slots
+~~~~~~~~~~~~
+
+Two lookups a frame in two directions make 4 x 297.6 = 1,190 M lookups/s. At 1.40625 GHz that is 0.846
+of the slots. The clock was chosen as this lookup rate plus 18% for learning (1,190 x 1.18 = 1,405 MHz),
+so the remaining 0.154 of the slots serve learning, refresh, ageing and APB table access.
+
+Port rate
+~~~~~~~~~
+
+A port moves 32 bytes a cycle, which at 1.40625 GHz is 45 GB/s or 360 Gb/s. The line gives the port a
+frame of *n* bytes every (*n* + 24) x 0.05625 cycles, counting the FCS, preamble and gap, while the
+frame needs ceil(*n* / 32) beats. The worst case is a frame one byte longer than a whole number of beats,
+such as 65 bytes, which needs 3 beats in 5.0 cycles. A port therefore carries beats in at most 60% of
+its cycles, and the rest absorb the stalls of the reorder buffer and the resolver. The sustained
+workload measures the lowest of the three paths as line rate with 20 bytes of preamble and gap a frame,
+and it must reach 200 Gb/s.
+
+Reorder buffer read, 4 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows at most 4 cycles from request to data.
+
+=====  ==================================================================================
+Cycle  Work
+=====  ==================================================================================
+1      the request is registered (bank, word address)
+2      the bank's two macros are read, the data leaves about 240 ps after the macro clock
+3      each macro's 128 bits are captured in registers beside the macro
+4      the 8-to-1 bank multiplexer is registered as the output word
+=====  ==================================================================================
+
+Reads always win a bank, so the latency is fixed. A write that meets a read waits in a one-word buffer
+for its bank. When that buffer is full and its bank is read again, the writer stalls and
+``net_in_tready`` falls. A chunk change can hold the reader on one bank for up to three cycles, which
+the 40% of free port cycles covers.
+
+MAC lookup, 5 cycles
+~~~~~~~~~~~~~~~~~~~~
+
+The specification allows at most 5 cycles from key to result.
+
+=====  ================================================================
+Cycle  Work
+=====  ================================================================
+1      the key and its four hashes are registered
+2      the eight macros are read
+3      the data is captured beside the macros
+4      the tags of the four ways are compared and the result registered
+5      the hit way is selected and the result registered
+=====  ================================================================
+
+The tag compare is kept out of the read cycle, so that cycle holds only the macro's 240 ps and the wire
+from the left edge of a 167-um macro to its capture registers in the channel.
+
+Macro timing
+~~~~~~~~~~~~
+
+The macro views are typical only, so sign-off derates them by 10%. A read then takes 218 x 1.1 = 240 ps
+from the macro clock, and every macro input needs 50 x 1.1 = 55 ps of setup and of hold. These figures
+rest on a typical-only model and are estimates.
+
+The macro clock pins are taken off the tree ahead of the register leaves, about 50 ps early at SS. A
+capture register beside a macro then sees the data 240 - 50 = 190 ps after its own edge, against
+711 - 21 = 690 ps. The address and data paths into a macro lose the same 50 ps and keep
+711 - 50 - 55 - 21 = 585 ps. At FF the advance shrinks to about 30 ps, which covers less than the 55 ps
+of hold and 8 ps of uncertainty. One or two hold buffers are therefore budgeted for each of the 4,000
+macro inputs.
+
+Cells
+~~~~~
+
+=====================================================================  ============
+Part                                                                   Cells (est.)
+=====================================================================  ============
+Reorder contexts, 64 of about 600 each                                 38,000
+Buffer datapath (capture, output and write-buffer flops, multiplexer)  8,500
+Reorder control                                                        3,000
+Decap                                                                  8,000
+Encap                                                                  10,000
+Resolver with its frame holding                                        9,000
+MAC table                                                              6,000
+Port skid buffers                                                      5,000
+Control and access receive                                             6,000
+Hold buffers at the macros                                             4,000
+Total                                                                  about 97,000
+=====================================================================  ============
+
+The target is about 86,000 cells. The count is taken at the first synthesis, and
+``REORDER_CONTEXTS`` is then set within 16 to 96 to come nearest 86,000. Each context is about 600
+cells, so an estimate of 97,000 gives 64 - 11,000 / 600 = 46 contexts. At 16 the block nears 56,000
+cells, and fewer pseudowires can reorder at once. Above 64 the slot pointers need a third macro.
+
+Hazards
+-------
+
+These are the cases where two operations meet on one memory word or resource inside the block. The
+outcomes seen at the ports and registers are given in Goldeneye-PWE interface, section Concurrent
+requests.
+
+=======================================================  ============================================================
+Case                                                     Outcome
+=======================================================  ============================================================
+Buffer write and read on one bank                        The read wins and the write waits in its bank's one-word
+                                                         buffer. A second write to that bank stalls the writer.
+Two updates of one memory word in flight                 The write-back register and address compare give the later
+                                                         read the pending data, so no update is lost.
+Frames of one pseudowire in the encap (A, A or A, B, A)  Every frame in flight is compared one stage ahead, so the
+                                                         sequence loop is a select and an increment.
+APB write of a receive or transmit context               It enters the context pipeline as an operation under the
+                                                         same compare and replaces only its own fields.
+Sequence command on a pseudowire with a reorder context  The context is flushed in order before the new expected
+                                                         number is written.
+APB write of another table                               It takes a free slot, and a frame already past the read sees
+                                                         the old entry.
+Two frames with one new source address                   The learn queue discards the duplicate, and one that slips
+                                                         past it ends as a refresh or as nothing.
+Learn, refresh, ageing and APB write of one MAC entry    One update runs at a time, held from its read to its write.
+Buffer nearly full                                       The context that has waited longest skips its gap.
+Clock-gated registers at a synchronous reset             Every gate enable is the update enable or the reset, and
+                                                         ``pwe_clock_gate`` takes the reset as a port.
+=======================================================  ============================================================
+
+Clocks and scan
+---------------
+
+``clk`` is one tree. The SRAM clock pins are taken off it ahead of the register leaves, so the macros
+are clocked about 50 ps early at SS, which serves both the read path and the input hold. Clock gates
+(``pwe_clock_gate``, an ICG cell) sit on the reorder contexts, the buffer capture registers and other
+wide enabled registers. Each gate opens when its enable is 1, when the reset is active or when
+``scan_en`` is 1. ``pclk`` has its own small tree.
+
+Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15 alone holds the ``pclk``
+flops, so no chain mixes clocks. Both clocks run at 10 ns in ``shift``. Flops are swapped to scan
+flops after the floorplan and stitched by location after global placement, and ``scan_out`` is tied
+low in the RTL until then. No chain ends on the first stage of a synchronizer. Every register has a
+synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers
+are not scanned, and the reset bypass of ``test_mode`` has its own crossing entry in ``shift``.
+
+Power grid
+----------
+
+Signals use M1 to M7, and power uses M8 and M9. M2, M4 and M8 run horizontally and M9 vertically. Only
+M9 crosses the followpins (M1 and M2) and the macros' M4 supply stripes, so both join M9 straps through
+via stacks, and M8 meshes the M9 straps.
+
+A VDD and VSS pair of M9 straps is placed by script over every channel and every macro column, and
+elsewhere at a pitch of at most 40 um. The M1 and M2 rails together have about 28 ohm/um. A rail fed
+from straps 40 um apart has its worst point 20 um from each, and its drop there is
+*j* x 28 x 40\ :sup:`2` / 8 for a current *j* per um of row. The specification allows 3% on each rail,
+18.9 mV at 0.63 V, which the rails alone would reach only at *j* = 3.4 uA/um. Over the 438,000 um of
+rows in the L that is about 1.5 A, roughly 1 W spread evenly. The drop scales with the current, so the
+rails keep a few millivolts at a fraction of that power, and the rest of the budget is left to the
+straps and the vias. The static IR run at each full pass gives the figure.
+
+The memory release gives the static IR figure of each macro, 3 mW for a 256x128 or 2048x39 and 1.5 mW
+for the others. The 27 large macros draw 81 mW and the 15 others 22.5 mW, 103.5 mW in all.
+
+Floorplan
+---------
+
+The outline is an L in a 3:2 bounding box. The network MAC and MACsec block fills a notch at the
+northeast corner, 40% of the width by 45% of the height, so the L holds 82% of the box. Nothing of this
+block lies in the notch, and utilization is measured over the L.
+
+Sizes
+~~~~~
+
+The estimate at planning was 11,000 um2 of cells and 62,600 um2 of macros. At the starting utilization
+of 63% the L needs 73,600 / 0.63 = 116,800 um2, and the box 116,800 / 0.82 = 142,500 um2. A 3:2 box of
+that area is 462 by 308 um, which is rounded up to 465 by 310 um. The notch is then 186 by 139.5 um,
+and the band under it is 170.5 um tall. The L has 144,150 - 25,950 = 118,200 um2, so the starting
+utilization over it is 62.3%.
+
+================  =============  =====  ==========
+Macro             Size (um)      Count  Area (um2)
+================  =============  =====  ==========
+fakeram_256x128   16.72 x 84     19     26,680
+fakeram_256x64    16.72 x 42     10     7,020
+fakeram7_256x32   8.36 x 42      3      1,050
+fakeram7_256x34   8.93 x 42      2      750
+fakeram7_2048x39  20.33 x 166.6  8      27,100
+Total                            42     62,600
+================  =============  =====  ==========
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its pins on the left edge, on M4. Macros face their pins toward a channel and keep R0 or
+a mirror. A channel that holds cells is at least 14 um wide, because rows in a narrower channel get no
+tap cells. A gap under 14 um between a macro and an edge, the notch or another macro gets a hard
+placement blockage.
+
+The reorder buffer is placed under the notch in four columns of facing pairs, two macros high. Its
+width is 8 x 16.72 + 4 x 14 = 190 um, and its height two macros, 2 x 84 = 168 um. The band under the
+notch must be at least 168 um tall, so the box must be at least 168 / 0.55 = 306 um tall. At 310 um the
+band is 170.5 um, and the 2.5-um sliver between the columns and the notch is blocked. If synthesis gives
+less cell area than the estimate, the buffer is rearranged rather than the utilization changed.
+
+The MAC table sits in the northwest corner in four facing pairs, one way each, around 14-um channels
+that hold the address fan-out, capture registers and compare. Its width is
+8 x 20.33 + 4 x 14 = 219 um, and its height one macro, 167 um, from y = 143 um to the north edge.
+
+===================================================  ===================================================  ============================
+Region (um)                                          Contents                                             Pins
+===================================================  ===================================================  ============================
+x 0 to 219, y 143 to 310                             MAC table, flush with the north and west edges
+x 219 to 279, y 170 to 310                           decap and the four receive contexts, beside the      ``net_in`` on the notch
+                                                     notch's vertical edge
+x 275 to 465, y 0 to 168                             reorder buffer, flush with the south edge
+x 0 to 150, y 0 to 143                               resolver with its frame holding, instance table and  ``tm_ac_out``, ``tm_pw_out``
+                                                     flood members                                        south
+west edge, y 0 to 143                                access receive, APB and registers, below the MAC     ``acc_in``, ``apb`` west
+                                                     table
+x 150 to 275, y 0 to 90                              encap with the three templates and four transmit     ``tm_in`` south
+                                                     contexts
+x 150 to 275, y 90 to 143, x 219 to 275 up to y 170  reorder contexts, slot pointers and chunk links,
+                                                     between the decap, the buffer and the resolver
+===================================================  ===================================================  ============================
+
+``net_in`` is placed on the notch's vertical edge beside the decap. ``net_out`` is placed on the west
+end of the notch's horizontal edge and is reached over the buffer's corner.
