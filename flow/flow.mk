@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+
+ifndef SYNTH_CMD
+include tools/tools.mk
+endif
+
+FLOW_ROOT := $(abspath $(FLOW_BUILD))
+MEMORY_LIST := $(FLOW_ROOT)/memories/memories.mk
+SYNTH_DIR := $(FLOW_ROOT)/synth
+FLOW_NETLIST := $(SYNTH_DIR)/goldeneye_pwe.v
+FLOW_RESULTS := $(FLOW_ROOT)/results
+FLOW_REPORTS := $(FLOW_ROOT)/reports
+FLOW_STAMPS := $(FLOW_ROOT)/stamps
+FLOOR_DEF := $(FLOW_RESULTS)/2_floorplan.def
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_PICTURE := $(FLOW_REPORTS)/3_place.png
+
+RTL_FILES = rtl/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
+WITHDRAWN_PATHS = rtl tb constraints flow tools signoff
+KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_ROOT) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) LOG_DIR=$(FLOW_ROOT)/logs \
+  OBJECTS_DIR=$(FLOW_ROOT)/objects FLOW_NETLIST=$(FLOW_NETLIST) MEMORY_LIST=$(MEMORY_LIST) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# a stage runs again only when the content of its inputs, or its command, differs from the last run that
+# passed; dates mean nothing in a checkout that is laid anew
+define stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( (cat $(2); echo '$(subst ','"'"',$(3))') | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && ( $(3) ) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+-include $(MEMORY_LIST)
+
+$(MEMORY_LIST): flow/memories.tcl
+	tclsh flow/memories.tcl list $(dir $@)
+
+.PHONY: withdrawn synth floorplan place
+
+withdrawn:
+	tclsh flow/memories.tcl check $(WITHDRAWN_PATHS)
+
+synth: $(MEMORY_LIST) withdrawn
+	$(call stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(MEMORY_LIST),\
+	  mkdir -p $(SYNTH_DIR) && MEMORY_LIBS_SS="$(MEMORY_LIBS_SS)" MEMORY_LEFS="$(MEMORY_LEFS)" \
+	  SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=goldeneye_pwe \
+	  SYNTH_SDC=constraints/func.sdc SYNTH_RTL="$(RTL_FILES)" FLOW_HOME=$(FLOW_HOME) \
+	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 && tclsh flow/memories.tcl check $(FLOW_NETLIST) && \
+	  mkdir -p $(FLOW_RESULTS) && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_synth.v)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_NETLIST) $(CONSTRAINT_FILES) $(MEMORY_LIST) flow/config.mk flow/outline.tcl \
+	  flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl,\
+	  mkdir -p $(FLOW_RESULTS) && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
+	  echo "source $(abspath constraints/func.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth do-floorplan && \
+	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOOR_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
+
+place: floorplan
+	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/picture.tcl,\
+	  $(ORFS) do-place && \
+	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" DEF_FILE=$(PLACED_DEF) \
+	  PICTURE=$(PLACED_PICTURE) openroad -no_init -exit flow/picture.tcl)
+
+.PHONY: check-floorplan
+check-floorplan: place
+	CHECK_DEF=$(FLOOR_DEF) CHECK_STAGE=floorplan CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" \
+	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" \
+	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

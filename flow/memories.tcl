@@ -1,0 +1,63 @@
+set kit [file join $::env(FLOW_HOME) platforms asap7]
+set shapes {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_2048x39 fakeram7_256x34}
+
+# the bracket keeps this file from matching its own pattern
+set withdrawn {256[xX]256}
+
+lassign $argv command
+set paths [lrange $argv 1 end]
+
+if {$command eq "list"} {
+  set out [lindex $paths 0]
+  file mkdir $out
+  set lefs {}
+  set libs {}
+  set models {}
+  foreach shape $shapes {
+    lappend lefs [file join $kit lef $shape.lef]
+    lappend libs [file join $kit lib NLDM $shape.lib]
+    lappend models [file join $kit verilog $shape.v]
+  }
+  foreach file [concat $lefs $libs $models] {
+    if {![file readable $file]} {
+      puts stderr "memories: $file is missing from the kit"
+      exit 1
+    }
+  }
+
+  # the kit ships one typical view a shape, so every corner reads it and sign-off derates it
+  set list [open [file join $out memories.mk] w]
+  puts $list "MEMORY_SHAPES = $shapes"
+  puts $list "MEMORY_LEFS = $lefs"
+  puts $list "MEMORY_LIBS_SS = $libs"
+  puts $list "MEMORY_LIBS_TT = $libs"
+  puts $list "MEMORY_LIBS_FF = $libs"
+  puts $list "MEMORY_MODELS = $models"
+  close $list
+  set list [open [file join $out models.f] w]
+  puts $list [join $models \n]
+  close $list
+  exit 0
+}
+
+if {$command eq "check"} {
+  foreach path $paths {
+    if {![file exists $path]} {
+      puts stderr "memories: $path is missing, so it cannot be checked"
+      exit 1
+    }
+  }
+  if {[catch {exec grep -rnIE $withdrawn {*}$paths} found options]} {
+    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS" && [lindex [dict get $options -errorcode] 2] == 1} {
+      exit 0
+    }
+    puts stderr "memories: the search failed: $found"
+    exit 1
+  }
+  puts stderr $found
+  puts stderr "memories: the withdrawn macro shape is still referenced"
+  exit 1
+}
+
+puts stderr "usage: memories.tcl list OUTDIR | check PATH..."
+exit 1

@@ -1,0 +1,74 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 pairs over every macro column and every channel between two macros, then at most 40 um apart
+set strap_width 1.6
+set pair_width [expr {3 * $strap_width}]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set centres {}
+foreach column $columns {
+  lassign $column x0 x1 y0 y1
+  lappend centres [expr {($x0 + $x1) / 2.0}]
+  foreach other $columns {
+    lassign $other u0 u1 v0 v1
+    if {$u0 > $x1 && $u0 - $x1 < 30.0 && $v0 < $y1 && $y0 < $v1} {
+      lappend centres [expr {($x1 + $u0) / 2.0}]
+    }
+  }
+}
+set die [$block getDieArea]
+set left [expr {[$die xMin] / double($dbu)}]
+set right [expr {[$die xMax] / double($dbu)}]
+set straps {}
+foreach centre [lsort -real $centres] {
+  if {[llength $straps] == 0 || $centre - [lindex $straps end] > $pair_width + 2.0} {
+    lappend straps $centre
+  }
+}
+set spaced {}
+set previous [expr {$left + 10.0 - 40.0}]
+foreach centre [concat $straps [expr {$right - 10.0}]] {
+  set count [expr {int(ceil(($centre - $previous) / 40.0))}]
+  for {set index 1} {$index < $count} {incr index} {
+    lappend spaced [expr {$previous + $index * ($centre - $previous) / $count}]
+  }
+  lappend spaced $centre
+  set previous $centre
+}
+
+# core grid: rails on M1 and M2, M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach centre $spaced {
+  set offset [expr {round(($centre - $pair_width / 2.0 - $left) / 0.08) * 0.08}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width -pitch 10000 \
+    -offset $offset -number_of_straps 1
+}
+
+# via arrays above M6 need wider cut pitches than pdngen's default, which breaks the deck's V6 and V8 spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# over the macros M8 meshes the M9 straps. It stays off the rows, where a strap of one net would cut the stacks
+# from every rail of the other net beneath it
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_width -pitch 12.8 -offset 2.0
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
