@@ -112,7 +112,7 @@ traffic-manager outputs are independent, and frames of one instance on the two s
 between them.
 
 An input frame marked errored leaves with ``tuser[1]`` set on its last beat where it passes through the
-block. It is dropped and counted instead where it is held whole, which is a frame buffered for
+block. It is dropped and counted instead where it is held whole, which is a frame buffered or held for
 reordering and a ``tm_in`` frame of one beat. Its source address is never learned, and the error does
 not change the forwarding decision.
 
@@ -127,7 +127,8 @@ With ``forward_enable`` at 1 it passes the whole frame, and at 0 it drops every 
 offered after the ``apb_pready`` of a ``CTRL`` write sees the new value.
 
 After ``rst_n`` each filter discards beats until one with ``tuser[0]`` = 1, which starts the first
-frame. Discarded and dropped beats are accepted at full rate and are not counted. A source that was not
+frame. Discarded beats are accepted at full rate and are not counted, and so are the beats of a frame
+dropped with ``forward_enable`` at 0, which counts once as a frame. A source that was not
 reset can therefore continue in mid-frame without harm.
 
 Flow control
@@ -140,9 +141,8 @@ more beats, and ``tready`` is low from the edge after its skid buffer fills. It 
 skid buffer frees.
 
 ``net_in_tready`` also falls for the network receive path's own reasons, given under Network receive.
-An output whose ``tready`` is held low stalls its
-own path back to that path's input. ``tm_ac_out`` and ``tm_pw_out`` share the resolver and the MAC
-table, so a long stall of one can slow the other.
+An output whose ``tready`` is held low stalls its own path back to that path's input. ``tm_ac_out`` and
+``tm_pw_out`` share the resolver and the MAC table, so a long stall of one can slow the other.
 
 Network receive
 ---------------

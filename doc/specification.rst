@@ -301,10 +301,21 @@ context holds the last number sent, so a context written with 0 starts at 1.
 Control plane
 -------------
 
-``pwe_apb`` is the APB4 slave in ``pclk``. It hands each access to ``clk`` as a request level with the
-address and data held stable, and completes the APB transfer when the acknowledge level returns. The
-four levels that cross, request, acknowledge, ready and busy, pass through two-flop synchronizers
-(``pwe_sync``) without reset.
+``pwe_apb`` is the APB4 slave in ``pclk``. It hands each access to ``clk`` as a four-phase request level
+with the address, direction and data held stable, and completes the APB transfer when the acknowledge
+level returns. Four levels cross, the request into ``clk`` and the acknowledge, ready and busy levels
+into ``pclk``, each through a two-flop synchronizer (``pwe_sync``) without reset. The address and data
+words are stable while the request is high, so they cross without synchronizers under a one-cycle bound.
+
+The handshake is built to survive a reset of either side alone.
+
+* A request counts only on its rising edge, and after its own reset the ``clk`` side waits until the
+  request reads low, so an access never runs twice.
+* The ``clk`` side exports a busy level while it holds an access. After ``presetn`` the APB side sends no
+  request until busy and acknowledge both read low, so a late acknowledge never completes a new access.
+* The ready level is ``block_ready``. While it reads low the APB side refuses an access with PSLVERR
+  without handing it over, and when it falls during an access already handed over, the APB side ends
+  that access with PSLVERR and drops its request, so the bus never hangs.
 
 ``pwe_registers`` holds the configuration (``cfg_t``), the indirect table access and an event counter
 for each ``EV_*`` bit. Every unit drives one-cycle pulses on its own event bits, and the top ORs them.
