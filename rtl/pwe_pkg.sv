@@ -17,7 +17,7 @@ package pwe_pkg;
     logic [10:0] source;
     logic split_horizon;
     logic [7:0] flood_list;
-    logic [7:0] instance;
+    logic [7:0] instance_id;
     logic [10:0] destination;
     logic flood;
   } descriptor_t;
