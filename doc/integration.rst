@@ -60,27 +60,30 @@ The outline is an L. Its bounding box is 465 by 310 um (3:2), and the notch at t
 186 um wide and 139.5 um tall (40% by 45%). The notch belongs to the network MAC and MACsec block, and
 the block places nothing there. The LEF abstract gives the outline as the L.
 
-=======================  ====  ========================================  =============
-Port group               Pins  Edge and span                             Mean pitch
-=======================  ====  ========================================  =============
-``acc_in_*``, ``apb_*``  395   west, y 0 to 143 um, below the MAC table  0.36 um
-``tm_in_*``              317   south, under the encap, x 150 to 275 um   0.39 um
-``tm_ac_out_*``,         666   south, under the resolver, x 0 to 150 um  0.23 um
-``tm_pw_out_*``
-``net_in_*``             293   notch's vertical edge, 139.5 um           0.48 um
-``net_out_*``            293   notch's horizontal edge, west end         within 186 um
-=======================  ====  ========================================  =============
+=============================================  ====  ============================================  ======  ==========
+Port group                                     Pins  Edge and span                                 Layers  Mean pitch
+=============================================  ====  ============================================  ======  ==========
+``acc_in_*``, ``apb_*``, clocks, resets, scan  433   west, y 2 to 141 um, below the MAC table      M4      0.32 um
+``tm_ac_out_*``, ``tm_pw_out_*``               666   south, x 2 um to the encap's macros           M5, M7  0.22 um
+``tm_in_*``                                    317   south, under the encap's macros               M5, M7  0.39 um
+``net_in_*``                                   293   notch's vertical edge, 2 um in from each end  M4      0.46 um
+``net_out_*``                                  293   west half of the notch's horizontal edge      M5, M7  0.31 um
+=============================================  ====  ============================================  ======  ==========
 
-A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42). The APB port has 84 pins.
+A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42), the APB port has 84, and the clocks,
+resets and test ports 38. The pitches are taken over the spans of the estimated 465 by 310 um outline.
+Pins stand 1 um clear of the M9 straps near them, and the pin script stops if a stretch of edge has
+fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
 ``net_in`` and ``net_out`` face the network MAC across the notch's edges, so the chip needs no routing
 around the block for them.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, placed over every channel and every macro
-column and at most 40 um apart elsewhere. M8 meshes them inside the block. The chip grid connects to the
-M9 straps from above. Signals use M1 to M7 only, so M8 and M9 over the block belong to power.
+The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide in pairs, placed over every
+channel and every macro column and at most 40 um apart elsewhere. The chip grid connects to them from
+above. Signals use M1 to M7 only. Inside the block M8 meshes the M9 straps over the macros, and via
+stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
 The specification allows a static IR drop of 3% on each rail, and the block closes that figure from
 its M9 pins down to the cells. The chip's grid down to those pins adds its own drop, so the chip team
@@ -90,15 +93,15 @@ static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 Scan
 ----
 
-===========================================================  ============================================
-Port                                                         Use
-===========================================================  ============================================
-``scan_en``                                                  shift enable; also opens every clock gate
-``test_mode``                                                bypasses both reset synchronizers
-``scan_in[14:0]``                                            inputs of chains 0 to 14, clocked by ``clk``
-``scan_in[15]``                                              input of chain 15, clocked by ``pclk``
-``scan_out[15:0]`` chain outputs, same clocks as the inputs
-===========================================================  ============================================
+==================  ===============================================
+Port                Use
+==================  ===============================================
+``scan_en``         shift enable, which also opens every clock gate
+``test_mode``       bypasses both reset synchronizers
+``scan_in[14:0]``   inputs of chains 0 to 14, clocked by ``clk``
+``scan_in[15]``     input of chain 15, clocked by ``pclk``
+``scan_out[15:0]``  chain outputs, same clocks as the inputs
+==================  ===============================================
 
 Sixteen chains are stitched by location in the layout, and no chain mixes the two clocks. Shift runs at
 100 MHz on both clocks with 4 ns of port budget. ``scan_en`` and ``test_mode`` must be 0 in functional

@@ -120,16 +120,18 @@ Frame filter and input discard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each input has a frame filter behind its skid buffer. A beat with ``tuser[0]`` = 1 always starts a new
-frame, even when the previous frame had no ``tlast``. The filter decides each frame on its first beat.
+frame. The filter decides each frame on its first beat.
 With ``forward_enable`` at 1 it passes the whole frame, and at 0 it drops every beat up to and including
 ``tlast`` and counts the frame once (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
 ``EV_TM_DISABLED_DROP``). A frame already started keeps its decision. Every frame whose first beat is
 offered after the ``apb_pready`` of a ``CTRL`` write sees the new value.
 
-After ``rst_n`` each filter discards beats until one with ``tuser[0]`` = 1, which starts the first
-frame. Discarded beats are accepted at full rate and are not counted, and so are the beats of a frame
+After ``rst_n``, and after every ``tlast``, each filter discards beats until one with ``tuser[0]`` = 1,
+which starts the next frame. Discarded beats are accepted at full rate and are not counted, and so are the beats of a frame
 dropped with ``forward_enable`` at 0, which counts once as a frame. A source that was not
-reset can therefore continue in mid-frame without harm.
+reset can therefore continue in mid-frame without harm. A frame that a source leaves without ``tlast``
+has already been passed beat by beat, so sources must end their frames, and only the block's own reset
+makes it skip the rest of a frame.
 
 Flow control
 ~~~~~~~~~~~~
@@ -333,11 +335,13 @@ Rate and latency
 The first output beat of a frame leaves the encap 8 cycles after the first input beat is taken there,
 and each skid buffer at the ports adds one cycle. The encap sends one beat a cycle while it has frames.
 The encap takes no beat in the cycle after every first beat, in a cycle in which an APB context
-operation takes its context pipeline, while its 6-beat buffer is full and while four frames wait for
-their template. Each of these stalls reaches ``tm_in_tready`` through the skid buffer, one cycle
+operation takes its context pipeline, while its 5-beat buffer is full and while three frames wait for
+their template read. Each of these stalls reaches ``tm_in_tready`` through the skid buffer, one cycle
 later. A template is read at most once every three cycles, so frames whose output is shorter
-than three beats (frames under about 46 bytes) go at a lower frame rate. Every frame of 60 bytes or more
-is carried at 200 Gb/s line rate, at any header length.
+than three beats (frames under about 46 bytes) go at a lower frame rate. Streams of equal frames of 60
+to 300 bytes, with headers of 18, 30, 34, 46 and 54 bytes, were carried at 210 Gb/s or more in
+simulation, counted as line rate with 20 bytes of preamble and gap a frame. The lowest was 65-byte frames
+with a 34-byte header.
 
 Forwarding
 ----------
@@ -673,11 +677,12 @@ Reset of ``pclk`` alone
 falls at P1, and at P2 the slave resets with ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and its
 request at 0. An access in progress at the APB ports is abandoned, and the master must start it again.
 
-Q0 is the first ``pclk`` edge with the synchronized reset high. The slave then waits one full ``pclk``
-cycle and until the busy and acknowledge levels of the ``clk`` side both read low. An access offered in
-that time is held with ``apb_pready`` low and then handed over normally. With ``clk`` idle, an access
-whose setup phase is sampled at Q0 is handed over at Q1 and completes with ``apb_pready`` sampled at Q5,
-one wait state more than normal.
+When ``presetn`` rises, the slave leaves reset two ``pclk`` edges later, waits one full ``pclk`` cycle and
+then until the busy and acknowledge levels of the ``clk`` side both read low. An access offered in that
+time is held with ``apb_pready`` low and then handed over normally, and so is an access whose access
+phase was in progress when ``presetn`` fell and that the master keeps offering. With ``clk`` idle and
+``presetn`` rising just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed
+over at Q + 5 and ``apb_pready`` is sampled at Q + 9, so it takes 9 ``pclk`` cycles.
 
 Both resets
 ~~~~~~~~~~~
@@ -800,7 +805,10 @@ cycle and is not handed over.
 
 When ``block_ready`` falls in ``pclk``, the slave ends an access that it had handed over with
 ``apb_pslverr`` and drops its request. The bus never hangs. A write may have taken effect before the
-reset, and the reset then returns the register to its reset value anyway. After its reset the ``clk``
+reset, and the reset then returns the register to its reset value anyway. The ``clk`` side also refuses
+a request that rises while its own ``block_ready`` is low. Such a request is never performed nor
+acknowledged, and the slave ends it with ``apb_pslverr`` once ``block_ready`` reads low in ``pclk``, so a
+request raised on a stale ready level around a reset never takes effect during the sweep. After its reset the ``clk``
 side waits until the request reads low, and a request counts only on its rising edge, so the abandoned
 access never runs again.
 

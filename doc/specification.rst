@@ -520,10 +520,11 @@ Power grid
 
 Signals use M1 to M7, and power uses M8 and M9. M2, M4 and M8 run horizontally and M9 vertically. Only
 M9 crosses the followpins (M1 and M2) and the macros' M4 supply stripes, so both join M9 straps through
-via stacks, and M8 meshes the M9 straps.
+via stacks. Over the macros M8 meshes the M9 straps. It stays off the rows, where a horizontal strap of
+one net would cut the stacks from every rail of the other net beneath it.
 
-A VDD and VSS pair of M9 straps is placed by script over every channel and every macro column, and
-elsewhere at a pitch of at most 40 um. The M1 and M2 rails together have about 28 ohm/um. A rail fed
+A VDD and VSS pair of M9 straps, each 1.6 um wide, is placed by script over every channel and every
+macro column, and elsewhere at a pitch of at most 40 um. The M9 straps are the block's supply pins. The M1 and M2 rails together have about 28 ohm/um. A rail fed
 from straps 40 um apart has its worst point 20 um from each, and its drop there is
 *j* x 28 x 40\ :sup:`2` / 8 for a current *j* per um of row. The specification allows 3% on each rail,
 18.9 mV at 0.63 V, which the rails alone would reach only at *j* = 3.4 uA/um. Over the 438,000 um of
