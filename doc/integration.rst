@@ -64,8 +64,8 @@ the block places nothing there. The LEF abstract gives the outline as the L.
 Port group                                     Pins  Edge and span                                 Layers  Mean pitch
 =============================================  ====  ============================================  ======  ==========
 ``acc_in_*``, ``apb_*``, clocks, resets, scan  433   west, y 2 to 141 um, below the MAC table      M4      0.32 um
-``tm_ac_out_*``, ``tm_pw_out_*``               666   south, x 2 um to the encap's macros           M5, M7  0.22 um
-``tm_in_*``                                    317   south, under the encap's macros               M5, M7  0.39 um
+``tm_ac_out_*``, ``tm_pw_out_*``               666   south, x 2 to 117 um, west of the encap       M5, M7  0.17 um
+``tm_in_*``                                    317   south, x 119 to 230 um, under the encap       M5, M7  0.35 um
 ``net_in_*``                                   293   notch's vertical edge, 2 um in from each end  M4      0.46 um
 ``net_out_*``                                  293   west half of the notch's horizontal edge      M5, M7  0.31 um
 =============================================  ====  ============================================  ======  ==========

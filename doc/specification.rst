@@ -549,7 +549,9 @@ The estimate at planning was 11,000 um2 of cells and 62,600 um2 of macros. At th
 of 63% the L needs 73,600 / 0.63 = 116,800 um2, and the box 116,800 / 0.82 = 142,500 um2. A 3:2 box of
 that area is 462 by 308 um, which is rounded up to 465 by 310 um. The notch is then 186 by 139.5 um,
 and the band under it is 170.5 um tall. The L has 144,150 - 25,950 = 118,200 um2, so the starting
-utilization over it is 62.3%.
+utilization over it is 62.3%. The floorplan script repeats this derivation from the
+synthesized cell and macro area, with the height rounded to rows of 0.27 um and the width and notch to
+sites of 0.054 um, so the final outline follows the first synthesis.
 
 ================  =============  =====  ==========
 Macro             Size (um)      Count  Area (um2)
@@ -565,37 +567,49 @@ Total                            42     62,600
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every macro has its pins on the left edge, on M4. Macros face their pins toward a channel and keep R0 or
-a mirror. A channel that holds cells is at least 14 um wide, because rows in a narrower channel get no
-tap cells. A gap under 14 um between a macro and an edge, the notch or another macro gets a hard
-placement blockage.
+Every macro has its pins on the left edge, on M4, at 0.288-um steps. Macros face their pins toward a
+channel and keep R0 or a mirror (MY). Each macro's lower edge lies on a multiple of the 0.048-um M4
+pitch, so every pin lands on an M4 track. A channel that holds cells is 14.04 um wide, a whole number of
+sites, because rows in a narrower channel get no tap cells. A gap under 14 um between a macro and an
+edge, the notch or another macro gets a hard placement blockage, and the rows under it are removed. The
+floorplan script places every macro by its instance name and stops when one is missing, overlaps another
+or leaves the L.
 
-The reorder buffer is placed under the notch in four columns of facing pairs, two macros high. Its
-width is 8 x 16.72 + 4 x 14 = 190 um, and its height two macros, 2 x 84 = 168 um. The band under the
-notch must be at least 168 um tall, so the box must be at least 168 / 0.55 = 306 um tall. At 310 um the
-band is 170.5 um, and the 2.5-um sliver between the columns and the notch is blocked. If synthesis gives
-less cell area than the estimate, the buffer is rearranged rather than the utilization changed.
+=======================  ==========================================  =========================================
+Macros                   Place                                       Arrangement
+=======================  ==========================================  =========================================
+MAC table                northwest corner, flush with the north      four facing pairs, one way each, around
+                         and west edges                              the channels of the address fan-out,
+                                                                     capture registers and compare
+Receive contexts         one column of four against the MAC table,   pins east, toward the decap beside the
+                         flush with the north edge                   notch
+Reorder buffer           under the notch, flush with the south and   four columns of facing pairs, two macros
+                         east edges                                  high, bank 2\ *p* west of channel *p* and
+                                                                     bank 2\ *p* + 1 east of it
+Slot pointers and links  one column against the buffer's west side,  pins west, toward the reorder contexts
+                         from the south edge
+Encap macros             along the south edge, west of the slot      templates 0 and 1 face each other,
+                         column                                      template 2 faces transmit contexts 0 and
+                                                                     1, and contexts 2 and 3 face the slot
+                                                                     column across a double channel
+Resolver macros          under the MAC table, midway over the        instance and flood tables face each
+                         resolver's area                             other, two macros high
+=======================  ==========================================  =========================================
 
-The MAC table sits in the northwest corner in four facing pairs, one way each, around 14-um channels
-that hold the address fan-out, capture registers and compare. Its width is
-8 x 20.33 + 4 x 14 = 219 um, and its height one macro, 167 um, from y = 143 um to the north edge.
+The reorder buffer is two macros high, 2 x 84 = 168 um, and 8 x 16.72 + 4 x 14.04 = 190 um wide. The
+band under the notch must be at least 168 um tall, so the box must be at least 168 / 0.55 = 306 um tall.
+At 310 um the band is 170.5 um, and the 2.5-um sliver between the columns and the notch is blocked. The
+script stops if the columns do not fit under the notch, because the buffer is then rearranged rather
+than the utilization changed.
 
-===================================================  ===================================================  ============================
-Region (um)                                          Contents                                             Pins
-===================================================  ===================================================  ============================
-x 0 to 219, y 143 to 310                             MAC table, flush with the north and west edges
-x 219 to 279, y 170 to 310                           decap and the four receive contexts, beside the      ``net_in`` on the notch
-                                                     notch's vertical edge
-x 275 to 465, y 0 to 168                             reorder buffer, flush with the south edge
-x 0 to 150, y 0 to 143                               resolver with its frame holding, instance table and  ``tm_ac_out``, ``tm_pw_out``
-                                                     flood members                                        south
-west edge, y 0 to 143                                access receive, APB and registers, below the MAC     ``acc_in``, ``apb`` west
-                                                     table
-x 150 to 275, y 0 to 90                              encap with the three templates and four transmit     ``tm_in`` south
-                                                     contexts
-x 150 to 275, y 90 to 143, x 219 to 275 up to y 170  reorder contexts, slot pointers and chunk links,
-                                                     between the decap, the buffer and the resolver
-===================================================  ===================================================  ============================
+The MAC table is 8 x 20.33 + 4 x 14.04 = 219 um wide and one macro, 167 um, tall. The receive contexts
+take the next 16.7 um, and 4 x 42 = 168 um down from the north edge, which leaves about 43 um of cells
+between them and the notch's vertical edge for the decap. The encap's five macro columns and four
+channels take 5 x 16.72 + 4 x 14.04 = 140 um of the south edge west of the slot column. The reorder
+contexts, the resolver with its frame holding, the access receive unit and the control plane fill the
+cell area between these groups.
 
-``net_in`` is placed on the notch's vertical edge beside the decap. ``net_out`` is placed on the west
-end of the notch's horizontal edge and is reached over the buffer's corner.
+``net_in`` is placed on the notch's vertical edge beside the decap, and ``net_out`` on the west half of
+the notch's horizontal edge, above the buffer. ``tm_ac_out`` and ``tm_pw_out`` leave the south edge west
+of the encap, and ``tm_in`` enters under the encap. ``acc_in``, ``apb``, the clocks, the resets and the
+scan ports are on the west edge below the MAC table.
