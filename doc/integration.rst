@@ -103,7 +103,10 @@ Port                Use
 ``scan_out[15:0]``  chain outputs, same clocks as the inputs
 ==================  ===============================================
 
-Sixteen chains are stitched by location in the layout, and no chain mixes the two clocks. Shift runs at
+Sixteen chains are stitched by location in the layout, in snake order over bands of the die, and no
+chain mixes the two clocks. The kit's scan flops have only an inverted output, so every stage inverts
+the shifted bit, and a chain of *n* flops returns its input inverted *n* times. The flow's scan report
+(``scan_chains.txt``) gives the length of each chain and the order of its flops. Shift runs at
 100 MHz on both clocks with 4 ns of port budget. ``scan_en`` and ``test_mode`` must be 0 in functional
 mode.
 
