@@ -188,6 +188,7 @@ module goldeneye_pwe #(
     logic frame_pass;
     logic beat_pass;
     logic take;
+    logic first_waiting;
 
     // frame_pass is low after reset and after a last beat, so stray beats are discarded until a first beat
     assign beat_pass = edge_beat[i].first ? forward_enable : frame_pass;
@@ -195,13 +196,18 @@ module goldeneye_pwe #(
     assign edge_ready[i] = unit_ready[i] | ~beat_pass;
     assign take = edge_valid[i] & edge_ready[i];
 
+    // the enable copy holds while a first beat waits, so a stalled unit never sees its valid withdrawn
+    assign first_waiting = edge_valid[i] & edge_beat[i].first & ~edge_ready[i];
+
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         forward_enable <= 1'b0;
         frame_pass <= 1'b0;
         disabled_drop[i] <= 1'b0;
       end else begin
-        forward_enable <= cfg.forward_enable;
+        if (!first_waiting) begin
+          forward_enable <= cfg.forward_enable;
+        end
         if (take) begin
           frame_pass <= beat_pass & ~edge_beat[i].last;
         end
