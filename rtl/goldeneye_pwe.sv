@@ -121,7 +121,8 @@ module goldeneye_pwe #(
     end
   end
 
-  // input skids
+  // input skids, held empty until the sweep is done
+  logic edge_enable;
   logic [2:0] skid_in_ready;
   logic [2:0] edge_valid;
   logic [2:0] edge_ready;
@@ -133,8 +134,8 @@ module goldeneye_pwe #(
     .WIDTH(256 + 32 + 1 + 20)
   ) u_acc_skid (
     .clk(clk),
-    .rst_n(rst_sync_n),
-    .in_valid(acc_in_tvalid & block_ready),
+    .rst_n(edge_enable),
+    .in_valid(acc_in_tvalid),
     .in_ready(skid_in_ready[ACC]),
     .in_data({acc_in_tdata, acc_in_tkeep, acc_in_tlast, acc_in_tuser}),
     .out_valid(edge_valid[ACC]),
@@ -146,8 +147,8 @@ module goldeneye_pwe #(
     .WIDTH(256 + 32 + 1 + 2)
   ) u_net_in_skid (
     .clk(clk),
-    .rst_n(rst_sync_n),
-    .in_valid(net_in_tvalid & block_ready),
+    .rst_n(edge_enable),
+    .in_valid(net_in_tvalid),
     .in_ready(skid_in_ready[NET]),
     .in_data({net_in_tdata, net_in_tkeep, net_in_tlast, net_in_tuser}),
     .out_valid(edge_valid[NET]),
@@ -159,8 +160,8 @@ module goldeneye_pwe #(
     .WIDTH(256 + 32 + 1 + 26)
   ) u_tm_in_skid (
     .clk(clk),
-    .rst_n(rst_sync_n),
-    .in_valid(tm_in_tvalid & block_ready),
+    .rst_n(edge_enable),
+    .in_valid(tm_in_tvalid),
     .in_ready(skid_in_ready[TM]),
     .in_data({tm_in_tdata, tm_in_tkeep, tm_in_tlast, tm_in_tuser}),
     .out_valid(edge_valid[TM]),
@@ -168,15 +169,17 @@ module goldeneye_pwe #(
     .out_data({edge_beat[TM].data, edge_beat[TM].keep, edge_beat[TM].last, tm_user})
   );
 
+  assign edge_enable = rst_sync_n & block_ready;
+
   assign edge_beat[ACC].first = acc_user[0];
   assign edge_beat[ACC].error = acc_user[1];
   assign edge_beat[TM].first = tm_user[0];
   assign edge_beat[TM].error = tm_user[1];
 
   // tready falls with the synchronized reset itself, not an edge later
-  assign acc_in_tready = skid_in_ready[ACC] & block_ready & rst_sync_n;
-  assign net_in_tready = skid_in_ready[NET] & block_ready & rst_sync_n;
-  assign tm_in_tready = skid_in_ready[TM] & block_ready & rst_sync_n;
+  assign acc_in_tready = skid_in_ready[ACC] & rst_sync_n;
+  assign net_in_tready = skid_in_ready[NET] & rst_sync_n;
+  assign tm_in_tready = skid_in_ready[TM] & rst_sync_n;
 
   // whole-frame filters behind the input skids
   logic [2:0] unit_valid;

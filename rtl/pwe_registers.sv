@@ -98,7 +98,12 @@ module pwe_registers (
   // counter read select
   always_comb begin
     counter_mapped = (addr[15:8] == 8'h01) & (addr[1:0] == 2'b00) & (addr[7:2] < 6'(pwe_pkg::EVENTS));
-    counter_value = counter[addr[6:2]];
+    counter_value = '0;
+    for (int i = 0; i < pwe_pkg::EVENTS; i++) begin
+      if (addr[6:2] == 5'(i)) begin
+        counter_value = counter[i];
+      end
+    end
   end
 
   // read data and decode
