@@ -169,7 +169,7 @@ module goldeneye_pwe #(
     .out_data({edge_beat[TM].data, edge_beat[TM].keep, edge_beat[TM].last, tm_user})
   );
 
-  assign edge_enable = rst_sync_n & block_ready;
+  assign edge_enable = rst_sync_n & sweep_done;
 
   assign edge_beat[ACC].first = acc_user[0];
   assign edge_beat[ACC].error = acc_user[1];
