@@ -112,7 +112,7 @@ module goldeneye_pwe #(
     .rst_out_n(presetn_sync_n)
   );
 
-  // ports accept only after the reset and the table sweep
+  // ready level for the control plane, low through the reset and the table sweep
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       block_ready <= 1'b0;
