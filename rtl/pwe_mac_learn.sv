@@ -138,7 +138,7 @@ module pwe_mac_learn (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_armed <= 1'b1;
-    end else if (tbl_ack) begin
+    end else if (start_access) begin
       access_armed <= 1'b0;
     end else if (!tbl_req.valid) begin
       access_armed <= 1'b1;

@@ -170,6 +170,27 @@ module pwe_mac_table (
     end
   end
 
+  logic        capture_valid;
+  logic        capture_engine;
+  logic        capture_by_index;
+  logic [1:0]  capture_way;
+  logic [55:0] capture_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_engine <= read_engine;
+    capture_by_index <= read_by_index;
+    capture_way <= read_way;
+    capture_key <= read_key;
+  end
+
   // cycle 3: tag compare
   logic        compare_valid;
   logic        compare_engine;
@@ -183,20 +204,20 @@ module pwe_mac_table (
     if (!rst_n) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= read_valid;
+      compare_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_engine <= read_engine;
-    compare_by_index <= read_by_index;
-    compare_way <= read_way;
-    compare_high <= read_by_index ? captured[read_way][77:22] : read_key;
+    compare_engine <= capture_engine;
+    compare_by_index <= capture_by_index;
+    compare_way <= capture_way;
+    compare_high <= capture_by_index ? captured[capture_way][77:22] : capture_key;
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_compare
     always_ff @(posedge clk) begin
-      compare_match[w] <= captured[w][0] & (captured[w][77:22] == read_key);
+      compare_match[w] <= captured[w][0] & (captured[w][77:22] == capture_key);
       compare_low[w] <= captured[w][21:0];
     end
   end
