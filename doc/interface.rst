@@ -57,7 +57,7 @@ Every stream signal is timed to the ``clk`` edge. The budget is the part of the 
 outside the block takes, measured from the mean clock arrival at the block's port registers. An input
 may arrive up to that budget after the edge and must hold until the edge itself (minimum delay 0). An
 output is valid that budget before the next edge. Every input goes straight to a register of its skid
-buffer. Every output signal comes from a register, and each input ``tready`` from three registers
+buffer. Every output signal comes from a register, and each input ``tready`` from two registers
 through one AND gate, as described under Flow control.
 
 Stream rules
@@ -124,7 +124,8 @@ frame. The filter decides each frame on its first beat.
 With ``forward_enable`` at 1 it passes the whole frame, and at 0 it drops every beat up to and including
 ``tlast`` and counts the frame once (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
 ``EV_TM_DISABLED_DROP``). A frame already started keeps its decision. Every frame whose first beat is
-offered after the ``apb_pready`` of a ``CTRL`` write sees the new value.
+offered after the ``apb_pready`` of a ``CTRL`` write sees the new value. A first beat that waits at the
+filter because its unit is not ready keeps the decision it was first offered with.
 
 After ``rst_n``, and after every ``tlast``, each filter discards beats until one with ``tuser[0]`` = 1,
 which starts the next frame. Discarded beats are accepted at full rate and are not counted, and so are the beats of a frame
@@ -136,8 +137,9 @@ makes it skip the rest of a frame.
 Flow control
 ~~~~~~~~~~~~
 
-Each input ``tready`` is the AND of three levels: the skid buffer's registered ready, a registered copy
-of the MAC table's sweep-done level, and the synchronized reset ``rst_sync_n``. A source that holds
+Each input ``tready`` is the AND of the skid buffer's registered ready and the synchronized reset
+``rst_sync_n``. The input skid buffers are held empty, with their ready at 0, through the reset and the
+MAC table's sweep. A source that holds
 ``tvalid`` high moves one beat a cycle. When the path behind an input stalls, the input takes at most two
 more beats, and ``tready`` is low from the edge after its skid buffer fills. It rises one cycle after the
 skid buffer frees.
@@ -660,9 +662,9 @@ frame beyond the window or a sequence command.
 
 The ``clk`` edges of the release are numbered from R0, the first edge that samples ``rst_n`` high.
 ``rst_sync_n`` rises at R1, and the registers leave reset at R2. The MAC table then writes every row of
-its eight macros to 0 in 2,048 cycles and raises its sweep-done level. Every input ``tready`` rises one
-cycle later, and the first beat can be taken at the next edge. Each input then discards beats until a
-first beat.
+its eight macros to 0 in 2,048 cycles and raises its sweep-done level. With sweep-done rising right
+after edge S, every input ``tready`` and ``block_ready`` are high after edge S + 1, and the first input
+beat can be taken at edge S + 2. Each input then discards beats until a first beat.
 
 The MAC table is empty after the sweep, static entries included. The receive and transmit contexts,
 templates, instance table and flood members keep their contents, sequence fields included. Software must
@@ -835,7 +837,7 @@ may or may not be included, and the order is free.
 An access in the first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A stream beat offered in the first cycle after ``rst_n`` rises is taken only after the sweep, one cycle
-after sweep-done rises. An APB access in the first cycle after ``rst_n`` rises ends with ``apb_pslverr``
+A stream beat offered in the first cycle after ``rst_n`` rises is taken only after the sweep, at edge
+S + 2 of Reset of ``clk`` alone. An APB access in the first cycle after ``rst_n`` rises ends with ``apb_pslverr``
 until ``block_ready`` reads high in ``pclk``. An APB access in the first ``pclk`` cycle after
 ``presetn`` rises is held and completes as given under Reset of ``pclk`` alone.
