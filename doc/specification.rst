@@ -119,8 +119,8 @@ The block has three paths.
 3. ``tm_in`` to ``pwe_encap`` and ``net_out``. The traffic manager names the pseudowire and the frame
    length on the first beat.
 
-A frame filter behind each input skid buffer drops every beat after a reset until a first-beat bit, so
-the units see whole frames only. With ``forward_enable`` at 0 the filter drops whole frames, decided on
+A frame filter behind each input skid buffer drops every beat after a reset, and after every last beat,
+until a first-beat bit, so the units see whole frames only. With ``forward_enable`` at 0 the filter drops whole frames, decided on
 the first beat, and counts them (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
 ``EV_TM_DISABLED_DROP``). The units never look at ``forward_enable``.
 
@@ -152,7 +152,7 @@ Sequence numbers and reordering
 
 Sequence numbers follow the pseudowire control word. The number after 65535 is 1 on transmit and
 receive alike, because both increments add the carry out of bit 15 back into bit 0. A frame is sequenced
-when its receive context enables sequencing and the control word and its number is not 0. Any other
+when its receive context enables both sequencing and the control word, and its number is not 0. Any other
 frame is passed at once without a check and changes no state. The offset of a sequenced frame is
 *d* = (*s* - expected) mod 65535, from 0 to 65534, which puts the numbers 1 to 65535 on one circle.
 
