@@ -52,12 +52,11 @@ module pwe_access_rx (
     .gclk        (beat_clock)
   );
 
+  // the gate is the load enable, so the register has no hold multiplexer
   always_ff @(posedge beat_clock) begin
-    if (load) begin
-      out_beat <= in_beat;
-      circuit <= in_circuit;
-      instance_number <= in_instance;
-    end
+    out_beat <= in_beat;
+    circuit <= in_circuit;
+    instance_number <= in_instance;
   end
 
   // lookup keys

@@ -209,7 +209,7 @@ module pwe_resolver (
   end
 
   // frame pipeline beside the lookups, stage k is k cycles after the destination key
-  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-2:0] stage_valid;
   logic              stage_stream [STAGES];
   logic [10:0]       stage_source [STAGES];
   logic [7:0]        stage_instance [STAGES];
@@ -219,7 +219,7 @@ module pwe_resolver (
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], grant};
+      stage_valid <= {stage_valid[STAGES-3:0], grant};
     end
   end
 
@@ -340,57 +340,67 @@ module pwe_resolver (
     end
   end
 
-  // instance fields carried to the decision
-  logic [32:0] instance_fields [4:6];
-  logic        access_members;
-  logic        any_members;
-  logic        destination_hit;
-  logic [10:0] destination_entry;
+  // forwarding destination, five cycles after the destination key
+  logic [32:0] instance_fields [4:5];
+  logic [10:0] instance_control;
+  logic [10:0] lookup_destination;
+  logic [10:0] destination;
+  logic        known;
+  logic        members;
+
+  assign lookup_destination = result_hit ? result_entry[14:4] : 11'd0;
 
   always_ff @(posedge clk) begin
     instance_fields[4] <= {instance_word[55:34], instance_word[10:0]};
     instance_fields[5] <= instance_fields[4];
-    instance_fields[6] <= instance_fields[5];
-    access_members <= |flood_word[31:0];
-    any_members <= |flood_word;
-    destination_hit <= result_hit;
-    destination_entry <= result_entry[14:4];
+    instance_control <= instance_fields[5][10:0];
+    if (instance_fields[5][2]) begin
+      destination <= stage_stream[5] ? instance_fields[5][32:22] : instance_fields[5][21:11];
+    end else begin
+      destination <= lookup_destination;
+    end
+    known <= instance_fields[5][2] | (result_hit & ~stage_flags[5][3] & ~stage_flags[5][1]);
+    members <= stage_stream[5] ? |flood_word[31:0] : |flood_word;
   end
 
   // decision, six cycles after the destination key
   logic decide;
 
-  assign decide = stage_valid[6];
-  assign decision_valid[0] = decide & ~stage_stream[6];
-  assign decision_valid[1] = decide & stage_stream[6];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_valid[0] <= 1'b0;
+      decision_valid[1] <= 1'b0;
+    end else begin
+      decision_valid[0] <= stage_valid[5] & ~stage_stream[5];
+      decision_valid[1] <= stage_valid[5] & stage_stream[5];
+    end
+  end
+
+  assign decide = decision_valid[0] | decision_valid[1];
 
   pwe_resolver_decision u_decision (
-    .from_pseudowire     (stage_stream[6]),
-    .source              (stage_source[6]),
-    .instance_number     (stage_instance[6]),
-    .destination_group   (stage_flags[6][3]),
-    .source_group        (stage_flags[6][2]),
-    .short_frame         (stage_flags[6][1]),
-    .learn_allowed       (stage_flags[6][0]),
-    .learn_enable        (learn_enable),
-    .instance_valid      (instance_fields[6][0]),
-    .instance_learn      (instance_fields[6][1]),
-    .point_to_point      (instance_fields[6][2]),
-    .flood_list          (instance_fields[6][10:3]),
-    .access_destination  (instance_fields[6][21:11]),
-    .network_destination (instance_fields[6][32:22]),
-    .access_members      (access_members),
-    .any_members         (any_members),
-    .destination_hit     (destination_hit),
-    .destination_entry   (destination_entry),
-    .source_hit          (result_hit),
-    .source_entry        (result_entry[14:4]),
-    .source_age          (result_entry[3:2]),
-    .source_static       (result_entry[1]),
-    .drop                (decision_drop),
-    .flood               (decision_flood),
-    .descriptor          (decision_descriptor),
-    .learn               (decision_learn)
+    .from_pseudowire   (stage_stream[6]),
+    .source            (stage_source[6]),
+    .instance_number   (stage_instance[6]),
+    .source_group      (stage_flags[6][2]),
+    .short_frame       (stage_flags[6][1]),
+    .learn_allowed     (stage_flags[6][0]),
+    .learn_enable      (learn_enable),
+    .instance_valid    (instance_control[0]),
+    .instance_learn    (instance_control[1]),
+    .point_to_point    (instance_control[2]),
+    .flood_list        (instance_control[10:3]),
+    .destination       (destination),
+    .known             (known),
+    .members           (members),
+    .source_hit        (result_hit),
+    .source_entry      (result_entry[14:4]),
+    .source_age        (result_entry[3:2]),
+    .source_static     (result_entry[1]),
+    .drop              (decision_drop),
+    .flood             (decision_flood),
+    .descriptor        (decision_descriptor),
+    .learn             (decision_learn)
   );
 
   always_ff @(posedge clk) begin

@@ -44,20 +44,21 @@ module pwe_resolver_stream (
   localparam int BEATS = 12;
   localparam int FRAMES = 4;
   localparam int JOBS = 2;
+  localparam int DATA_BITS = $bits(pwe_pkg::beat_t);
 
   // input side
   logic       accept;
   logic       accept_first;
   logic       accept_last;
-  logic [3:0] beat_count;
-  logic [2:0] frame_count;
-  logic       job_space;
+  logic       beats_full_next;
+  logic       slots_full_next;
+  logic       jobs_full_next;
+  logic [FRAMES-1:0] slot_busy;
   logic [1:0] allocate_slot;
   logic [1:0] input_slot;
   logic [1:0] last_slot;
   logic       release_slot;
 
-  assign in_ready = (beat_count != 4'(BEATS)) & (frame_count != 3'(FRAMES)) & job_space;
   assign accept = in_valid & in_ready;
   assign accept_first = accept & in_beat.first;
   assign accept_last = accept & in_beat.last;
@@ -67,87 +68,124 @@ module pwe_resolver_stream (
     if (!rst_n) begin
       allocate_slot <= '0;
       input_slot <= '0;
-      frame_count <= '0;
-    end else begin
-      if (accept_first) begin
-        allocate_slot <= allocate_slot + 2'd1;
-        input_slot <= allocate_slot;
-      end
-      frame_count <= frame_count + 3'(accept_first) - 3'(release_slot);
+    end else if (accept_first) begin
+      allocate_slot <= allocate_slot + 2'd1;
+      input_slot <= allocate_slot;
     end
   end
 
-  // lookup jobs
-  logic [55:0] job_destination_keys [JOBS];
-  logic [55:0] job_source_keys [JOBS];
-  logic [10:0] job_sources [JOBS];
-  logic [3:0]  job_flags [JOBS];
-  logic [JOBS-1:0] job_full;
-  logic        job_write;
-  logic        job_read;
+  // registered ready, from the state after this cycle's accept and ignoring its pop, to keep the
+  // upstream handshake off the output path
+  logic [BEATS-1:0]  write_select_next;
+  logic [FRAMES-1:0] allocate_select;
+  logic [FRAMES-1:0] slot_busy_next;
+  logic [1:0]        allocate_next;
 
-  assign job_space = ~job_full[job_write];
-  assign job_valid = job_full[job_read];
-  assign job_destination_key = job_destination_keys[job_read];
-  assign job_source_key = job_source_keys[job_read];
-  assign job_source = job_sources[job_read];
-  assign {job_destination_group, job_source_group, job_short, job_learn} = job_flags[job_read];
+  assign write_select_next = accept ? {write_select[BEATS-2:0], write_select[BEATS-1]} : write_select;
+  assign beats_full_next = |((entry_busy | (write_select & {BEATS{accept}})) & write_select_next);
+  assign allocate_select = FRAMES'(1) << allocate_slot;
+  assign slot_busy_next = slot_busy | (allocate_select & {FRAMES{accept_first}});
+  assign allocate_next = allocate_slot + 2'(accept_first);
+  assign slots_full_next = slot_busy_next[allocate_next];
+  assign jobs_full_next = job_tail_valid | (accept_first & job_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_full <= '0;
-      job_write <= 1'b0;
-      job_read <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      if (accept_first) begin
-        job_full[job_write] <= 1'b1;
-        job_write <= ~job_write;
+      in_ready <= ~beats_full_next & ~slots_full_next & ~jobs_full_next;
+    end
+  end
+
+  // lookup jobs, the head entry read directly
+  logic        job_tail_valid;
+  logic [55:0] job_tail_destination_key;
+  logic [55:0] job_tail_source_key;
+  logic [10:0] job_tail_source;
+  logic [3:0]  job_tail_flags;
+  logic        job_head_load;
+  logic        job_head_from_tail;
+
+  assign job_head_from_tail = job_pop & job_tail_valid;
+  assign job_head_load = job_head_from_tail | (accept_first & (~job_valid | job_pop));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_tail_valid <= 1'b0;
+    end else begin
+      if (job_head_load) begin
+        job_valid <= 1'b1;
+      end else if (job_pop) begin
+        job_valid <= 1'b0;
       end
-      if (job_pop) begin
-        job_full[job_read] <= 1'b0;
-        job_read <= ~job_read;
-      end
+      job_tail_valid <= ~job_pop & (job_tail_valid | (accept_first & job_valid));
     end
   end
 
   always_ff @(posedge clk) begin
+    if (job_head_from_tail) begin
+      job_destination_key <= job_tail_destination_key;
+      job_source_key <= job_tail_source_key;
+      job_source <= job_tail_source;
+      {job_destination_group, job_source_group, job_short, job_learn} <= job_tail_flags;
+    end else if (job_head_load) begin
+      job_destination_key <= in_destination_key;
+      job_source_key <= in_source_key;
+      job_source <= in_source;
+      {job_destination_group, job_source_group, job_short, job_learn} <= {in_destination_group, in_source_group, in_short, in_learn};
+    end
     if (accept_first) begin
-      job_destination_keys[job_write] <= in_destination_key;
-      job_source_keys[job_write] <= in_source_key;
-      job_sources[job_write] <= in_source;
-      job_flags[job_write] <= {in_destination_group, in_source_group, in_short, in_learn};
+      job_tail_destination_key <= in_destination_key;
+      job_tail_source_key <= in_source_key;
+      job_tail_source <= in_source;
+      job_tail_flags <= {in_destination_group, in_source_group, in_short, in_learn};
     end
   end
 
   // frame slots
-  logic [FRAMES-1:0]    slot_decided;
-  logic [FRAMES-1:0]    slot_drop;
+  logic [FRAMES-1:0]    slot_go;
+  logic [FRAMES-1:0]    slot_dropped;
   logic [FRAMES-1:0]    slot_ended;
   logic [FRAMES-1:0]    slot_error;
   pwe_pkg::descriptor_t slot_descriptor [FRAMES];
-  logic [1:0]           decide_slot;
-  logic [1:0]           head_slot;
+  logic [FRAMES-1:0]    decide_select;
+  logic [FRAMES-1:0]    head_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_decided <= '0;
+      slot_busy <= '0;
+      slot_go <= '0;
+      slot_dropped <= '0;
       slot_ended <= '0;
-      decide_slot <= '0;
-      head_slot <= '0;
+      decide_select <= FRAMES'(1);
+      head_select <= FRAMES'(1);
     end else begin
       if (accept_first) begin
+        slot_busy[allocate_slot] <= 1'b1;
         slot_ended[allocate_slot] <= 1'b0;
       end
       if (accept_last) begin
         slot_ended[last_slot] <= 1'b1;
       end
       if (decision_valid) begin
-        slot_decided[decide_slot] <= 1'b1;
-        decide_slot <= decide_slot + 2'd1;
+        for (int i = 0; i < FRAMES; i++) begin
+          if (decide_select[i]) begin
+            slot_go[i] <= ~decision_drop;
+            slot_dropped[i] <= decision_drop;
+          end
+        end
+        decide_select <= {decide_select[FRAMES-2:0], decide_select[FRAMES-1]};
       end
       if (release_slot) begin
-        slot_decided[head_slot] <= 1'b0;
-        head_slot <= head_slot + 2'd1;
+        for (int i = 0; i < FRAMES; i++) begin
+          if (head_select[i]) begin
+            slot_busy[i] <= 1'b0;
+            slot_go[i] <= 1'b0;
+            slot_dropped[i] <= 1'b0;
+          end
+        end
+        head_select <= {head_select[FRAMES-2:0], head_select[FRAMES-1]};
       end
     end
   end
@@ -157,20 +195,25 @@ module pwe_resolver_stream (
       slot_error[last_slot] <= in_beat.error;
     end
     if (decision_valid) begin
-      slot_drop[decide_slot] <= decision_drop;
-      slot_descriptor[decide_slot] <= decision_descriptor;
+      for (int i = 0; i < FRAMES; i++) begin
+        if (decide_select[i]) begin
+          slot_descriptor[i] <= decision_descriptor;
+        end
+      end
     end
   end
 
   // learn holding register, released by a good last beat
   logic        hold_valid;
-  logic [1:0]  hold_slot;
+  logic [FRAMES-1:0] hold_select;
+  logic        hold_error;
   logic        hold_ended;
   logic        hold_discard;
 
-  assign hold_ended = hold_valid & slot_ended[hold_slot];
-  assign hold_discard = hold_ended & slot_error[hold_slot];
-  assign learn_valid = hold_ended & ~slot_error[hold_slot];
+  assign hold_ended = hold_valid & |(slot_ended & hold_select);
+  assign hold_error = |(slot_error & hold_select);
+  assign hold_discard = hold_ended & hold_error;
+  assign learn_valid = hold_ended & ~hold_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,31 +227,50 @@ module pwe_resolver_stream (
 
   always_ff @(posedge clk) begin
     if (decision_valid && decision_learn) begin
-      hold_slot <= decide_slot;
+      hold_select <= decide_select;
       learn_key <= decision_key;
       learn_source <= decision_descriptor.source;
     end
   end
 
-  // beat buffer, one clock gate per entry
-  pwe_pkg::beat_t beats [BEATS];
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic       pop;
+  // beat buffer, one clock gate per entry, one-hot pointers
+  pwe_pkg::beat_t    head_beat;
+  logic [BEATS-1:0]  write_select;
+  logic [BEATS-1:0]  read_select;
+  logic [BEATS-1:0]  entry_busy;
+  logic [BEATS-1:0]  entry_first;
+  logic [BEATS-1:0]  entry_last;
+  logic [DATA_BITS-1:0] entry_data [BEATS];
+  logic              pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      beat_count <= '0;
+      write_select <= BEATS'(1);
+      read_select <= BEATS'(1);
+      entry_busy <= '0;
     end else begin
+      for (int i = 0; i < BEATS; i++) begin
+        if (accept && write_select[i]) begin
+          entry_busy[i] <= 1'b1;
+        end else if (pop && read_select[i]) begin
+          entry_busy[i] <= 1'b0;
+        end
+      end
       if (accept) begin
-        write_pointer <= write_pointer == 4'(BEATS - 1) ? 4'd0 : write_pointer + 4'd1;
+        write_select <= {write_select[BEATS-2:0], write_select[BEATS-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer == 4'(BEATS - 1) ? 4'd0 : read_pointer + 4'd1;
+        read_select <= {read_select[BEATS-2:0], read_select[BEATS-1]};
       end
-      beat_count <= beat_count + 4'(accept) - 4'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BEATS; i++) begin
+      if (accept && write_select[i]) begin
+        entry_first[i] <= in_beat.first;
+        entry_last[i] <= in_beat.last;
+      end
     end
   end
 
@@ -217,7 +279,7 @@ module pwe_resolver_stream (
     logic           beat_clock;
     pwe_pkg::beat_t entry;
 
-    assign write = accept & (write_pointer == 4'(i));
+    assign write = accept & write_select[i];
 
     pwe_clock_gate u_gate (
       .clk         (clk),
@@ -227,44 +289,60 @@ module pwe_resolver_stream (
       .gclk        (beat_clock)
     );
 
+    // the gate is the load enable, so the entry has no hold multiplexer
     always_ff @(posedge beat_clock) begin
-      if (write) begin
-        entry <= in_beat;
-      end
+      entry <= in_beat;
     end
 
-    assign beats[i] = entry;
+    assign entry_data[i] = entry;
+  end
+
+  always_comb begin
+    head_beat = '0;
+    for (int i = 0; i < BEATS; i++) begin
+      head_beat = head_beat | (entry_data[i] & {DATA_BITS{read_select[i]}});
+    end
   end
 
   // output side
   logic                 head_present;
   logic                 head_first;
+  logic                 head_last;
   logic                 head_drop;
   logic                 discarding;
   logic                 discard;
   pwe_pkg::descriptor_t frame_descriptor;
+  pwe_pkg::descriptor_t head_descriptor;
 
-  assign out_beat = beats[read_pointer];
-  assign head_present = beat_count != 4'd0;
-  assign head_first = out_beat.first;
-  assign head_drop = head_first & slot_decided[head_slot] & slot_drop[head_slot];
-  assign out_valid = head_present & ~discarding & (~head_first | (slot_decided[head_slot] & ~slot_drop[head_slot]));
+  assign out_beat = head_beat;
+  assign head_present = |(entry_busy & read_select);
+  assign head_first = |(entry_first & read_select);
+  assign head_last = |(entry_last & read_select);
+  assign head_drop = head_first & |(slot_dropped & head_select);
+  assign out_valid = head_present & ~discarding & (~head_first | |(slot_go & head_select));
   assign discard = head_present & (discarding | head_drop);
   assign pop = (out_valid & out_ready) | discard;
   assign release_slot = pop & head_first;
-  assign out_descriptor = head_first ? slot_descriptor[head_slot] : frame_descriptor;
+  assign out_descriptor = head_first ? head_descriptor : frame_descriptor;
+
+  always_comb begin
+    head_descriptor = '0;
+    for (int i = 0; i < FRAMES; i++) begin
+      head_descriptor = head_descriptor | (slot_descriptor[i] & {$bits(pwe_pkg::descriptor_t){head_select[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discarding <= 1'b0;
     end else if (discard) begin
-      discarding <= ~out_beat.last;
+      discarding <= ~head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (release_slot) begin
-      frame_descriptor <= slot_descriptor[head_slot];
+      frame_descriptor <= head_descriptor;
     end
   end
 
