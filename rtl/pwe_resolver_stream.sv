@@ -74,8 +74,8 @@ module pwe_resolver_stream (
     end
   end
 
-  // registered ready, from the state after this cycle's accept and ignoring its pop, to keep the
-  // upstream handshake off the output path
+  // ready is a register that ignores this cycle's pop, so it can fall one cycle early when the
+  // buffer fills; this keeps the output handshake out of the upstream ready path
   logic [BEATS-1:0]  write_select_next;
   logic [FRAMES-1:0] allocate_select;
   logic [FRAMES-1:0] slot_busy_next;
