@@ -18,7 +18,7 @@ module pwe_beat_fifo #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [WIDTH-1:0] entries [2**POINTER_BITS];
 
   function automatic logic [POINTER_BITS-1:0] following(input logic [POINTER_BITS-1:0] pointer);
     following = pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -65,6 +65,11 @@ module pwe_beat_fifo #(
     end
 
     assign entries[i] = entry;
+  end
+
+  // pointers never reach the spare entries of a depth that is not a power of two
+  for (genvar i = DEPTH; i < 2**POINTER_BITS; i++) begin : g_spare
+    assign entries[i] = '0;
   end
 
 endmodule

@@ -21,7 +21,7 @@ module pwe_reorder_context (
   input  logic [15:0] now,
   input  logic timeout_enable,
 
-  // lookup by pseudowire, and the state selected onto the shared read bus
+  // lookup by pseudowire one cycle ahead of the read, and the state selected onto the shared read bus
   input  logic [9:0] lookup,
   output logic match,
   input  logic select,
@@ -138,7 +138,20 @@ module pwe_reorder_context (
     end
   end
 
-  assign match = valid && pseudowire == lookup;
+  // the lookup sees the write landing in the same cycle
+  logic upcoming_valid;
+  logic [9:0] upcoming_pseudowire;
+
+  assign upcoming_valid = write ? write_valid : valid;
+  assign upcoming_pseudowire = write_owner ? write_pseudowire : pseudowire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match <= 1'b0;
+    end else begin
+      match <= upcoming_valid && upcoming_pseudowire == lookup;
+    end
+  end
   assign free = !valid;
   assign waiting = valid && !present[0] && |present[63:1];
   assign request = valid && (present[0] ? !blocked : (waiting && timed_out) || flushing);

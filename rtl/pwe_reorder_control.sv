@@ -259,9 +259,15 @@ module pwe_reorder_control #(
   logic stream_push;
   logic stream_available;
 
+  // a header that finds the queue drained is issued in the cycle it arrives
+  logic stream_bypass;
+  logic [STREAM_BITS-1:0] stream_next;
+
   assign head_ready = push_pointer - commit_pointer != 3'd4;
   assign stream_push = head_valid && head_ready;
-  assign stream_available = issue_pointer != push_pointer && !tail_pending;
+  assign stream_bypass = issue_pointer == push_pointer;
+  assign stream_available = (!stream_bypass || stream_push) && !tail_pending;
+  assign stream_next = stream_bypass ? {head_header_ok, head_short, head_short_word, head_label_ok, head_length, head_nibble, head_number, head_pseudowire} : stream_entry[issue_pointer[1:0]];
 
   always_ff @(posedge clk) begin
     if (stream_push) begin
@@ -319,9 +325,9 @@ module pwe_reorder_control #(
   always_comb begin
     issue_op.kind = KIND_HEAD;
     issue_op.epoch = epoch;
-    issue_op.pseudowire = stream_entry[issue_pointer[1:0]][9:0];
+    issue_op.pseudowire = stream_next[9:0];
     issue_op.service = candidate;
-    issue_op.payload = {34'd0, stream_entry[issue_pointer[1:0]][STREAM_BITS-1:10]};
+    issue_op.payload = {34'd0, stream_next[STREAM_BITS-1:10]};
     if (issue_tail) begin
       issue_op.kind = KIND_TAIL;
       issue_op.pseudowire = tail_pseudowire;
@@ -344,7 +350,6 @@ module pwe_reorder_control #(
   logic wb_store;
   logic [9:0] wb_store_pseudowire;
   logic [63:0] wb_store_word;
-  logic wb_header_push;
   logic wb_frame_push;
   logic wb_token;
   logic wb_release;
@@ -396,7 +401,7 @@ module pwe_reorder_control #(
   assign fetch_valid = f_valid;
   assign fetch_pseudowire = f_op.pseudowire;
 
-  // x: context lookup and read
+  // x: context read; the lookup ran in g
   logic [CONTEXTS-1:0] service_select;
   logic [CONTEXTS-1:0] excluded;
   logic [CONTEXTS-1:0] free_first;
@@ -412,7 +417,7 @@ module pwe_reorder_control #(
   logic y2_free_valid;
   logic [CONTEXT_BITS-1:0] y2_free;
 
-  assign lookup = x_op.pseudowire;
+  assign lookup = g_op.pseudowire;
 
   always_comb begin
     service_select = '0;
@@ -600,7 +605,7 @@ module pwe_reorder_control #(
 
   assign own_flush = a_hit && flush_active && flush_context == a_context;
   assign head_store = sequenced && (in_window || beyond);
-  assign room_header = 4'(header_verdict_count) + 4'(wb_header_push) < 4'd4;
+  assign room_header = header_verdict_count != 3'd4;
   assign room_frame = 4'(verdict_count) + 4'(wb_frame_push) < 4'd4 && 5'(token_count) + 5'(wb_token) < 5'd8;
   assign room_release = 4'(release_count) + 4'(wb_release) < 4'd4 && 5'(token_count) + 5'(wb_token) < 5'd8;
   assign room_buffer = 12'(free_count) >= 12'(FRAME_CHUNKS) * (12'(storing) + 12'd1);
@@ -857,7 +862,6 @@ module pwe_reorder_control #(
   end
 
   // y2: pushes
-  logic next_header_push;
   logic next_frame_push;
   logic next_token_push;
   logic next_token_release;
@@ -869,7 +873,6 @@ module pwe_reorder_control #(
   logic held_release;
 
   assign held_release = (tail_resync && !y2_hit && tail_kind == TAIL_HOLD) || (service_end && flush_held);
-  assign next_header_push = is_head;
   assign next_frame_push = head_frame;
   assign next_token_push = head_pass || service_release || held_release;
   assign next_token_release = !head_pass;
@@ -1016,7 +1019,6 @@ module pwe_reorder_control #(
     if (!rst_n) begin
       wb_touch <= 1'b0;
       wb_store <= 1'b0;
-      wb_header_push <= 1'b0;
       wb_frame_push <= 1'b0;
       wb_token <= 1'b0;
       wb_release <= 1'b0;
@@ -1026,7 +1028,6 @@ module pwe_reorder_control #(
     end else begin
       wb_touch <= touch;
       wb_store <= next_store;
-      wb_header_push <= next_header_push;
       wb_frame_push <= next_frame_push;
       wb_token <= next_token_push;
       wb_release <= next_release_push;
@@ -1054,8 +1055,6 @@ module pwe_reorder_control #(
     write_stamp <= now;
     wb_store_pseudowire <= y2_pseudowire;
     wb_store_word <= next_word;
-    header_verdict_reason <= y2_reason;
-    header_verdict_length <= y2_length;
     verdict_action <= next_action;
     verdict_tail <= head_tail;
     verdict_context <= head_allocate ? y2_free : y2_context;
@@ -1079,7 +1078,9 @@ module pwe_reorder_control #(
   assign store_valid = wb_store;
   assign store_pseudowire = wb_store_pseudowire;
   assign store_word = wb_store_word;
-  assign header_verdict_valid = wb_header_push;
+  assign header_verdict_valid = is_head;
+  assign header_verdict_reason = y2_reason;
+  assign header_verdict_length = y2_length;
   assign verdict_valid = wb_frame_push;
   assign token_valid = wb_token;
   assign release_valid = wb_release;
