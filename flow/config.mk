@@ -33,3 +33,6 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -8,7 +8,7 @@ lassign $argv command
 set paths [lrange $argv 1 end]
 
 if {$command eq "list"} {
-  set out [lindex $paths 0]
+  set out [file normalize [lindex $paths 0]]
   file mkdir $out
   set lefs {}
   set libs {}
@@ -25,13 +25,29 @@ if {$command eq "list"} {
     }
   }
 
-  # the kit ships one typical view a shape, so every corner reads it and sign-off derates it
+  # The kit ships one typical view a shape. The slow and fast corners read copies of it under their own
+  # library names, so that a timer with both corners loaded keeps both, and sign-off derates them by 10%.
+  file mkdir [file join $out lib]
+  set corner_libs {ss {} ff {}}
+  foreach shape $shapes lib $libs {
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    foreach corner {ss ff} {
+      set copy [file join $out lib ${shape}_$corner.lib]
+      set target [open $copy w]
+      puts -nonewline $target [regsub "library\\(\\s*$shape\\s*\\)" $text "library(${shape}_$corner)"]
+      close $target
+      dict lappend corner_libs $corner $copy
+    }
+  }
+
   set list [open [file join $out memories.mk] w]
   puts $list "MEMORY_SHAPES = $shapes"
   puts $list "MEMORY_LEFS = $lefs"
-  puts $list "MEMORY_LIBS_SS = $libs"
+  puts $list "MEMORY_LIBS_SS = [dict get $corner_libs ss]"
   puts $list "MEMORY_LIBS_TT = $libs"
-  puts $list "MEMORY_LIBS_FF = $libs"
+  puts $list "MEMORY_LIBS_FF = [dict get $corner_libs ff]"
   puts $list "MEMORY_MODELS = $models"
   close $list
   set list [open [file join $out models.f] w]
