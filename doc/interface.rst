@@ -65,7 +65,8 @@ Stream rules
 
 A transfer takes place at a ``clk`` edge where ``tvalid`` and ``tready`` are both 1. The sender holds a
 beat stable until it is accepted and may not withdraw ``tvalid``. The block's outputs follow the same
-rule.
+rule. The other signals of an output are defined only while its ``tvalid`` is 1, and after a reset they
+may be unknown until the first frame.
 
 Byte 0 of a frame is ``tdata[7:0]`` of its first beat, and the bytes follow in order of the lanes and
 then of the beats. ``tkeep`` is all ones on every beat but the last. On the last beat it is contiguous
@@ -113,7 +114,8 @@ between them.
 
 An input frame marked errored leaves with ``tuser[1]`` set on its last beat where it passes through the
 block. It is dropped and counted instead where it is held whole, which is a frame buffered or held for
-reordering and a ``tm_in`` frame of one beat. Its source address is never learned, and the error does
+reordering and a ``tm_in`` frame of one beat. An errored pseudowire frame that closely follows buffered
+frames may take either way, and both outcomes are correct. Its source address is never learned, and the error does
 not change the forwarding decision.
 
 Frame filter and input discard
@@ -217,12 +219,19 @@ end.
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-In-order frames of two beats or more are accepted at one beat a cycle. ``net_in_tready`` falls for one
-cycle after a frame of one beat, because every frame takes at least two cycles. It also falls when the
-buffer's writer meets a bank read twice while its wait buffer is full, while a stale or held frame is
-received (the next decision waits for its last beat), while a frame of a pseudowire whose context is
-being flushed waits for the flush to end, and while the reorder output is busy with released frames or
-held by the resolver. A frame passed at once reaches the resolver about 12 cycles after ``net_in``.
+In-order frames of 82 bytes (inner frames of 60 bytes with a control word) are taken at about 5.2 cycles
+a frame, 222 Gb/s counted with 20 bytes of preamble and gap, and longer frames at close to one beat a
+cycle. ``net_in_tready`` falls for one cycle after a frame of one beat, because every frame takes at
+least two cycles. It also falls in these cases.
+
+* The buffer's writer meets a bank read twice while its wait buffer is full.
+* A frame whose outcome depends on its last beat is received, which is a stale or held frame, or a frame
+  passed or buffered while the stale run is not 0. The next decision waits for that last beat.
+* A frame that needs the buffer waits for 64 free chunks.
+* A frame of a pseudowire that is being flushed waits for the flush to end.
+* The reorder output is busy with released frames or held by the resolver.
+
+A frame passed at once leaves the reorder unit 13 to 14 cycles after its first beat enters the decap.
 
 Network transmit
 ----------------
@@ -375,11 +384,13 @@ A dropped frame leaves nothing at the outputs, and every beat of it is accepted.
 are not counted. Each forwarded frame is counted once by ``EV_RESOLVER_UNICAST`` or
 ``EV_RESOLVER_FLOOD``.
 
-The latency from ``acc_in`` to ``tm_ac_out`` is about 11 cycles for the first beat without contention.
-Each receive path holds up to 12 beats and up to 4 frames between its input and its output. With both
-inputs carrying 64-byte frames at full beat rate, the lookup slots limit each input to about one frame
-every 4 cycles. At 200 Gb/s a 64-byte frame arrives every 4.73 cycles on each side, so no input stalls
-in the steady state.
+Without contention ``tm_ac_out_tvalid`` rises 11 cycles after the edge at which ``acc_in`` took the
+first beat, so the earliest ``tm_ac_out`` transfer is at the twelfth edge. Contention with the other
+stream adds up to 2 cycles. Each receive path holds up to 12 beats and 4 frames between its input and
+its output. The lookup slots serve one frame every 2 cycles in all, so with 64-byte frames back to back
+on both inputs each side gets one frame every 4 cycles, about 315 Gb/s of line rate. At 200 Gb/s a side
+a 64-byte frame arrives every 4.73 cycles, the slots are 85% used and no input stalls. Frames of 1,518
+bytes pass at one beat a cycle.
 
 Learning and ageing
 -------------------
@@ -750,7 +761,8 @@ MAC table updates and APB access
 
 The MAC table runs one update at a time, held from its read to its write. An APB access of table 3
 comes first, then ageing steps and learns, alternating while both wait. An APB access waits until the
-update in progress has written, then takes a free lookup slot, and a read answers 6 cycles later. A
+update in progress has written, then takes a free lookup slot, and a read answers about 8 cycles after
+it is taken. A
 refresh or an ageing step reads its entry again right before its write, so it never writes back an entry
 that an APB write or a learn has changed. Lookups continue in every slot that no update takes. A frame
 looked up before an APB write sees the old entry, and the order between them is free.
@@ -758,12 +770,12 @@ looked up before an APB write sees the old entry, and the order between them is 
 Buffer nearly full
 ~~~~~~~~~~~~~~~~~~
 
-When fewer than 64 chunks are free and no frame is ready to release, the context that has waited
-longest on a gap skips it and releases its next frames (``EV_REORDER_FULL_SKIP``). Which of two contexts
-whose gaps began within one 64-cycle tick is chosen is free. Frames of the skipped gap that arrive later
-are stale. A frame that runs out of chunks while it is written is cut short and dropped at release, and
-one that finds no chunk at all is dropped, its slot becoming a gap again. Both count
-``EV_REORDER_ERROR_DROP``.
+A frame that needs the buffer waits at its first beat, with ``net_in_tready`` low, until 64 chunks are
+free for it and for every other frame still being written. When fewer than 64 chunks are free and no
+context can release, the context taken longest ago among those waiting on a gap skips it and releases
+its next frames (``EV_REORDER_FULL_SKIP``). Frames of the skipped gap that arrive later are stale. A
+buffered frame longer than 16,384 bytes is cut where the buffer runs out and dropped at release
+(``EV_REORDER_ERROR_DROP``).
 
 All reorder contexts busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -779,9 +791,10 @@ A frame 64 to 32767 ahead of the expected number is held in the buffer until its
 beat is clean, the frames waiting on the pseudowire are released in order with their gaps skipped, the
 frame follows them, the expected number becomes its number plus 1 and the stale run 0
 (``EV_REORDER_RESYNC``). If it is errored, the frame is dropped (``EV_REORDER_ERROR_DROP``) and the
-pseudowire is unchanged. A stale frame that arrives after seven clean stale frames in a row is held and
-resynchronizes in the same way. An errored stale frame never counts in the run and does not end it,
-while any frame that is neither stale nor beyond the window ends it, errored or not.
+pseudowire is unchanged. A stale frame that ends clean after seven clean stale frames in a row
+resynchronizes the pseudowire to its number plus 1 in the same way, and is itself dropped. An errored
+stale frame never counts in the run and does not end it. The run ends only at the clean last beat of a
+frame passed or buffered, so duplicates and held frames leave it as it is.
 
 Sequence command with a reorder context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -183,30 +183,41 @@ Each sequenced frame is classed on its first beat.
 These settled rules complete the table.
 
 * A frame whose slot is already taken, including *d* = 0 while the frame numbered expected is buffered,
-  is a duplicate and is dropped and counted as stale.
-* Every frame that is neither stale nor beyond the window clears the stale run when it is classed,
-  whatever its error bit. An errored stale frame leaves the run as it is.
+  is a duplicate. It is dropped, counted as stale, and changes no state.
+* The stale run counts stale frames whose last beat is clean, and an errored stale frame leaves it as it
+  is. It is cleared at the clean last beat of a sequenced frame that was passed or buffered. Duplicates
+  and held frames do not clear it.
+* When the run is already 7 and a stale frame ends clean, the pseudowire resynchronizes as for a frame
+  beyond the window, with expected set to that frame's number plus 1. The eighth frame itself stays
+  dropped.
 * Buffered frames leave in sequence order as soon as the frame numbered expected is present and
   completely received, and expected advances by one for each. A buffered frame that ended errored is
   dropped at release and counted, and expected still advances past it.
 * An in-window frame of a pseudowire without a context, when every context is taken, is forwarded at
   once and expected is set to *s* + 1. A late frame of the gap is then stale.
-* A frame beyond the window, or a stale frame that arrives with a run of 7, is held in the buffer until
-  its last beat. If that beat is clean, every buffered frame of the pseudowire is released in order with
-  its gaps skipped, the held frame follows, expected becomes *s* + 1 and the run 0. If it is errored,
-  the frame is dropped and counted and no state changes. A held frame changes no state when it arrives.
+* A frame beyond the window is held in the buffer until its last beat. If that beat is clean, every
+  buffered frame of the pseudowire is released in order with its gaps skipped, the held frame follows,
+  expected becomes *s* + 1 and the run 0. If it is errored, the frame is dropped and counted and no state
+  changes. A held frame changes no state when it arrives. Only one pseudowire is flushed at a time, and
+  the next frame of a pseudowire being flushed waits.
 * While a context waits on a missing number with a later frame buffered, its gap timer runs. After
   ``reorder_timeout`` x 64 cycles the context skips to its next buffered frame. The timer ticks every 64
   cycles, so the skip comes between (*T* - 1) x 64 and *T* x 64 cycles after the gap began, plus up to
   about 8. A gap begins when expected changes, or the context is taken, and the frame numbered expected is
   absent. A new timeout applies to gaps that begin after it is written.
-* When fewer than 64 chunks are free and no frame is ready to release, the context that has waited
-  longest on a gap skips it in the same way, so a full buffer cannot stop the release. Within one timer
-  tick the choice is free. If the buffer runs out while a frame is written, the rest of the frame is
-  discarded and the frame is marked errored, and a frame that finds no chunk is dropped the same way, its
-  slot becoming a gap again.
+* A frame that needs the buffer, an in-window frame of a pseudowire that holds or can get a context or a
+  frame beyond the window, is decided only when at least 64 chunks (16,384 bytes) are free for it and for
+  every other buffered frame still being written. Until then it waits. A frame of up to 16,384 bytes
+  therefore always fits, and a longer one is cut where the buffer runs out and dropped as errored.
+* When fewer than 64 chunks are free and no context can release, the context taken longest ago among
+  those waiting on a gap skips it in the same way, so a full buffer cannot stop the release. Two
+  contexts taken more than 65,536 timer ticks apart may be chosen in the wrong order.
 * A sequence command for a pseudowire that holds a context first flushes the context in order, as a
   resynchronization does, and then sets expected.
+* A frame passed at once keeps its error bit, and a buffered frame that ended errored is dropped at its
+  turn. Whether a frame is passed at once or buffered depends on whether the frame before it has already
+  left the buffer, so an errored frame that closely follows buffered frames may leave with its error bit
+  or be dropped. Both outcomes are correct.
 
 Frames of one pseudowire leave in sequence order. Frames of different pseudowires leave in the order of
 their decisions, cut-through frames at arrival and buffered frames at release, and a frame is never
@@ -238,7 +249,9 @@ A source lookup can give a learn candidate, which waits in a holding register of
 frame's last beat and is discarded if that beat is errored. The two holding registers feed a learn queue
 of 4 entries, which discards a candidate equal to one pending and counts one that finds the queue full.
 
-Only one table update is in flight at a time, and it is held from its read to its write. A learn reads
+Only one table update is in flight at a time, and it is held from its read to its write. A learn takes
+about 9 cycles of the engine (read, 5-cycle result, decision, write), so at most one learn is written
+every 9 cycles, 156 M learns/s. A learn reads
 its set by key and then writes a new entry, a move or a refresh. An ageing step reads one entry and
 writes it back one step older, or invalid once it is at age 3. An APB access of table 3 waits for the
 update in progress and then comes first. Because nothing writes the table between an update's read and
@@ -469,6 +482,11 @@ The target is about 86,000 cells. The count is taken at the first synthesis, and
 cells, so an estimate of 97,000 gives 64 - 11,000 / 600 = 46 contexts. At 16 the block nears 56,000
 cells, and fewer pseudowires can reorder at once. Above 64 the slot pointers need a third macro.
 
+Trial synthesis of the forwarding units, before layout repair, gives the resolver about 17,750 cells,
+twice its estimate, because the estimate left out the read multiplexers of the frame holding and the
+state of each stream. The MAC table, the learn engine and the access receive unit take about 5,600
+cells together, within their estimate. The sizing parameter absorbs the difference.
+
 Hazards
 -------
 
@@ -607,7 +625,9 @@ take the next 16.7 um, and 4 x 42 = 168 um down from the north edge, which leave
 between them and the notch's vertical edge for the decap. The encap's five macro columns and four
 channels take 5 x 16.72 + 4 x 14.04 = 140 um of the south edge west of the slot column. The reorder
 contexts, the resolver with its frame holding, the access receive unit and the control plane fill the
-cell area between these groups.
+cell area between these groups. The lookup key runs from the resolver's register to the MAC table's row
+registers across this area, with the key multiplexer and the hash fold on its path, so its wire is
+budgeted or the resolver's lookup stage is placed toward the MAC table.
 
 ``net_in`` is placed on the notch's vertical edge beside the decap, and ``net_out`` on the west half of
 the notch's horizontal edge, above the buffer. ``tm_ac_out`` and ``tm_pw_out`` leave the south edge west
