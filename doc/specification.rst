@@ -485,7 +485,9 @@ cells, and fewer pseudowires can reorder at once. Above 64 the slot pointers nee
 Trial synthesis of the forwarding units, before layout repair, gives the resolver about 17,750 cells,
 twice its estimate, because the estimate left out the read multiplexers of the frame holding and the
 state of each stream. The MAC table, the learn engine and the access receive unit take about 5,600
-cells together, within their estimate. The sizing parameter absorbs the difference.
+cells together, within their estimate. With the resolver's figure the total rises to about 106,000,
+which would set the parameter near 64 - 20,000 / 600 = 31 contexts. The first synthesis of the whole
+block decides it.
 
 Hazards
 -------
