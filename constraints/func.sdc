@@ -5,10 +5,10 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 711.111 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# test controls are held off in this mode; the flow leaves them free so that shift paths get hold repair
+# test controls are held off in this mode; the flow leaves scan_en free so that shift paths get hold repair
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 source [file join [file dirname [info script]] common.tcl]
