@@ -17,7 +17,7 @@ FLOOR_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_PICTURE := $(FLOW_REPORTS)/3_place.png
 
-RTL_FILES = rtl/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
 WITHDRAWN_PATHS = rtl tb constraints flow tools signoff
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
