@@ -66,8 +66,8 @@ foreach centre $spaced {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
-# over the macros M8 meshes the M9 straps. It stays off the rows, where a strap of one net would cut the stacks
-# from every rail of the other net beneath it
+# M8 meshes the M9 straps over the macros alone: over the rows a strap of one net cuts the stacks from
+# every rail of the other net beneath it, which narrow straps on the rails did not avoid either
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_width -pitch 12.8 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
