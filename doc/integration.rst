@@ -56,9 +56,11 @@ every port                                     as above                4 ns    `
 Pins and outline
 ----------------
 
-The outline is an L. Its bounding box is 465 by 310 um (3:2), and the notch at the northeast corner is
-186 um wide and 139.5 um tall (40% by 45%). The notch belongs to the network MAC and MACsec block, and
-the block places nothing there. The LEF abstract gives the outline as the L.
+The outline is an L in a 3:2 bounding box, with a notch at the northeast corner of 40% of the width by
+45% of the height. The notch belongs to the network MAC and MACsec block, and the block places nothing
+there. The outline follows the synthesized area at 63% utilization over the L. The plan's estimate was a
+box of 465 by 310 um, and the first synthesis gave 490.9 by 327.2 um with a notch of 196.3 by 147.2 um.
+The final figures come with the LEF abstract.
 
 =============================================  ====  ============================================  ======  ==========
 Port group                                     Pins  Edge and span                                 Layers  Mean pitch
@@ -71,7 +73,8 @@ Port group                                     Pins  Edge and span              
 =============================================  ====  ============================================  ======  ==========
 
 A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42), the APB port has 84, and the clocks,
-resets and test ports 38. The pitches are taken over the spans of the estimated 465 by 310 um outline.
+resets and test ports 38. The spans and pitches are those of the planned 465 by 310 um outline and grow
+with the final one.
 Pins stand 1 um clear of the M9 straps near them, and the pin script stops if a stretch of edge has
 fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
 ``net_in`` and ``net_out`` face the network MAC across the notch's edges, so the chip needs no routing

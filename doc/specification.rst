@@ -485,9 +485,12 @@ cells, and fewer pseudowires can reorder at once. Above 64 the slot pointers nee
 Trial synthesis of the forwarding units, before layout repair, gives the resolver about 17,750 cells,
 twice its estimate, because the estimate left out the read multiplexers of the frame holding and the
 state of each stream. The MAC table, the learn engine and the access receive unit take about 5,600
-cells together, within their estimate. With the resolver's figure the total rises to about 106,000,
-which would set the parameter near 64 - 20,000 / 600 = 31 contexts. The first synthesis of the whole
-block decides it.
+cells together, within their estimate.
+
+The first synthesis of the whole block at 64 contexts gave 121,852 cells, 42,328 of them registers, in
+20,362 um2. That is 35,900 cells above the target, or 60 contexts at 600 cells each, which would put the
+parameter below its range. At 16 contexts the count would be about 121,852 - 48 x 600 = 93,000, within
+what one sign-off level takes on ASAP7. The first placement kept 64 contexts.
 
 Hazards
 -------
@@ -571,7 +574,12 @@ that area is 462 by 308 um, which is rounded up to 465 by 310 um. The notch is t
 and the band under it is 170.5 um tall. The L has 144,150 - 25,950 = 118,200 um2, so the starting
 utilization over it is 62.3%. The floorplan script repeats this derivation from the
 synthesized cell and macro area, with the height rounded to rows of 0.27 um and the width and notch to
-sites of 0.054 um, so the final outline follows the first synthesis.
+sites of 0.054 um, so the final outline follows the synthesis. The core is kept 0.54 um inside every
+edge of the die, so that no rail lies half inside the notch.
+
+The first synthesis gave 20,362 um2 of cells and 62,607 um2 of macros. The script then made a box of
+490.9 by 327.2 um with a notch of 196.3 by 147.2 um, a band of 180 um under the notch and 63.0%
+utilization over the L, which became 65.4% after the swap to scan flops.
 
 ================  =============  =====  ==========
 Macro             Size (um)      Count  Area (um2)
