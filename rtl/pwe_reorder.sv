@@ -254,6 +254,8 @@ module pwe_reorder #(
   logic [2:0] write_word;
   logic [255:0] write_data;
   logic write_ready;
+  logic [7:0] write_pending;
+  logic [7:0] write_drained;
   logic link_first_valid;
   logic [7:0] link_first_chunk;
   logic [26:0] link_first;
@@ -290,6 +292,8 @@ module pwe_reorder #(
     .write_word(write_word),
     .write_data(write_data),
     .write_ready(write_ready),
+    .write_pending(write_pending),
+    .write_drained(write_drained),
     .link_first_valid(link_first_valid),
     .link_first_chunk(link_first_chunk),
     .link_first(link_first),
@@ -472,6 +476,8 @@ module pwe_reorder #(
     .write_word(write_word),
     .write_data(write_data),
     .write_ready(write_ready),
+    .write_pending(write_pending),
+    .write_drained(write_drained),
     .read_valid(read_valid),
     .read_chunk(read_chunk),
     .read_word(read_word),

@@ -8,6 +8,8 @@ module pwe_reorder_buffer (
   input  logic [2:0] write_word,
   input  logic [255:0] write_data,
   output logic write_ready,
+  output logic [7:0] write_pending,
+  output logic [7:0] write_drained,
 
   input  logic read_valid,
   input  logic [7:0] read_chunk,
@@ -68,19 +70,23 @@ module pwe_reorder_buffer (
     stage_data <= write_data;
   end
 
-  // bank arbitration: a read always takes its bank
+  // bank arbitration: a read always takes its bank, and every write passes through the
+  // bank's one-word buffer, which writes the macro in the next cycle without a read
   logic [7:0] bank_read;
   logic [7:0] stage_hit;
   logic [7:0] buffer_valid;
   logic [7:0] buffer_load;
   logic [7:0] buffer_drain;
-  logic [7:0] buffer_bypass;
   logic [7:0] capture_enable;
-  logic [7:0] bypass_select;
   logic [7:0] output_select;
   logic [255:0] capture_data [8];
 
-  assign stage_taken = stage_valid && !(bank_read[stage_bank] && buffer_valid[stage_bank]);
+  assign stage_taken = stage_valid && buffer_load[stage_bank];
+
+  // a frame counts as written once the write buffers that held its words have drained,
+  // so a read never finds its word still waiting here
+  assign write_pending = buffer_valid;
+  assign write_drained = buffer_drain;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     logic macro_enable;
@@ -100,13 +106,12 @@ module pwe_reorder_buffer (
     assign bank_read[k] = request_valid && request_bank == 3'(k);
     assign stage_hit[k] = stage_valid && stage_bank == 3'(k);
     assign buffer_drain[k] = buffer_valid[k] && !bank_read[k];
-    assign buffer_load[k] = stage_hit[k] && (bank_read[k] ? !buffer_valid[k] : buffer_valid[k]);
-    assign buffer_bypass[k] = bank_read[k] && buffer_valid[k] && buffer_address == request_address;
+    assign buffer_load[k] = stage_hit[k] && (!buffer_valid[k] || buffer_drain[k]);
 
-    assign macro_enable = bank_read[k] || buffer_valid[k] || stage_hit[k];
+    assign macro_enable = bank_read[k] || buffer_valid[k];
     assign macro_write = !bank_read[k];
-    assign macro_address = bank_read[k] ? request_address : (buffer_valid[k] ? buffer_address : stage_address);
-    assign macro_wdata = buffer_valid[k] ? buffer_data : stage_data;
+    assign macro_address = bank_read[k] ? request_address : buffer_address;
+    assign macro_wdata = buffer_data;
 
     pwe_sram_256x128 u_sram_lo (
       .clk(clk),
@@ -150,7 +155,7 @@ module pwe_reorder_buffer (
       buffer_data <= stage_data;
     end
 
-    // capture beside each macro; a read of a word still in the write buffer takes the buffer
+    // capture beside each macro
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         capture_enable[k] <= 1'b0;
@@ -159,10 +164,6 @@ module pwe_reorder_buffer (
         capture_enable[k] <= bank_read[k];
         output_select[k] <= capture_enable[k];
       end
-    end
-
-    always_ff @(posedge clk) begin
-      bypass_select[k] <= buffer_bypass[k];
     end
 
     pwe_clock_gate u_capture_lo_gate (
@@ -182,11 +183,11 @@ module pwe_reorder_buffer (
     );
 
     always_ff @(posedge capture_lo_clock) begin
-      capture_lo <= bypass_select[k] ? buffer_data[127:0] : rdata_lo;
+      capture_lo <= rdata_lo;
     end
 
     always_ff @(posedge capture_hi_clock) begin
-      capture_hi <= bypass_select[k] ? buffer_data[255:128] : rdata_hi;
+      capture_hi <= rdata_hi;
     end
 
     assign capture_data[k] = {capture_hi, capture_lo} & {256{output_select[k]}};

@@ -27,6 +27,8 @@ module pwe_reorder_writer #(
   output logic [2:0] write_word,
   output logic [255:0] write_data,
   input  logic write_ready,
+  input  logic [7:0] write_pending,
+  input  logic [7:0] write_drained,
 
   // chunk links
   output logic link_first_valid,
@@ -50,7 +52,7 @@ module pwe_reorder_writer #(
   output logic tail_chain,
   output logic [7:0] tail_chunk,
 
-  // a stored frame that has had its last beat but is not yet complete in the buffer
+  // a stored frame that has had its last beat but is not yet whole in the buffer
   output logic closing_valid,
   output logic [CONTEXT_BITS-1:0] closing_context,
   output logic [5:0] closing_slot,
@@ -98,7 +100,7 @@ module pwe_reorder_writer #(
   logic links_needed;
 
   assign start_blocked = starting && (slot_pending || (frame_stored && !take_valid));
-  assign end_blocked = ending && closing;
+  assign end_blocked = ending && (closing || settling);
   assign links_needed = (frame_stored && ending) || inner_link;
   assign in_ready = !start_blocked && !end_blocked && (!store_now || write_ready) && (!links_needed || (link_ready && !head_pending));
   assign accept = in_valid && in_ready;
@@ -252,25 +254,47 @@ module pwe_reorder_writer #(
 
   assign slot_valid = slot_pending;
 
-  // closing: done once the last word has left the write stage and every pointer is out
+  // closing: the last word leaves the write stage and every pointer is out; settling: the
+  // write buffers that held anything then drain, so the frame is whole in the macros
   logic closing_tail;
   logic closing_error;
   logic closing_stored;
   logic [7:0] closing_chunk;
+  logic settling;
+  logic settle_first;
+  logic [7:0] settle_mask;
+  logic [7:0] remaining;
   logic closed;
   logic frame_end;
+  logic leaving;
 
   assign frame_end = accept && ending;
-  assign closed = closing && write_ready && !slot_pending && !head_pending;
+  assign leaving = closing && write_ready && !slot_pending && !head_pending;
+  assign remaining = (settle_first ? write_pending : settle_mask) & ~write_drained;
+  assign closed = settling && remaining == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       closing <= 1'b0;
-    end else if (frame_end) begin
-      closing <= 1'b1;
-    end else if (closed) begin
-      closing <= 1'b0;
+      settling <= 1'b0;
+      settle_first <= 1'b0;
+    end else begin
+      if (frame_end) begin
+        closing <= 1'b1;
+      end else if (leaving) begin
+        closing <= 1'b0;
+      end
+      if (leaving) begin
+        settling <= 1'b1;
+      end else if (closed) begin
+        settling <= 1'b0;
+      end
+      settle_first <= leaving;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_mask <= remaining;
   end
 
   always_ff @(posedge clk) begin
@@ -289,6 +313,6 @@ module pwe_reorder_writer #(
   assign tail_chain = closing_stored;
   assign tail_chunk = closing_chunk;
   assign stored = closed && closing_stored;
-  assign closing_valid = closing && closing_stored;
+  assign closing_valid = (closing || settling) && closing_stored;
 
 endmodule
