@@ -12,7 +12,7 @@ module pwe_chunk_free (
   output logic [8:0] free_count
 );
 
-  // free map, without the chunks already moved to the two ready entries
+  // free map, ready entries excluded
   logic [255:0] free_map;
   logic [255:0] found;
   logic found_any;
@@ -109,7 +109,7 @@ module pwe_chunk_free (
     end
   end
 
-  // free chunks, ready entries included
+  // free chunk count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 9'd256;

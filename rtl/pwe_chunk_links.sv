@@ -2,7 +2,7 @@ module pwe_chunk_links (
   input  logic clk,
   input  logic rst_n,
 
-  // up to two writes a cycle, queued until the port is free
+  // writes, two a cycle at most
   input  logic write_first_valid,
   input  logic [7:0] write_first_chunk,
   input  logic [26:0] write_first_link,
@@ -11,7 +11,7 @@ module pwe_chunk_links (
   input  logic [26:0] write_second_link,
   output logic write_ready,
 
-  // reads always take the port; the link follows two cycles later
+  // reads, answered two cycles later
   input  logic read_valid,
   input  logic [7:0] read_chunk,
   output logic [26:0] read_link,
@@ -41,7 +41,7 @@ module pwe_chunk_links (
   assign sram_addr = read_valid ? read_chunk : queue_chunk[0];
   assign sram_wdata = {5'd0, queue_link[0]};
 
-  // queue, oldest first and packed from entry 0; a drain shifts it down
+  // write queue, oldest first
   logic [DEPTH-1:0] shifted_valid;
   logic [7:0] shifted_chunk [DEPTH];
   logic [26:0] shifted_link [DEPTH];
@@ -62,7 +62,7 @@ module pwe_chunk_links (
     shifted_link[DEPTH-1] = queue_link[DEPTH-1];
   end
 
-  // first empty entry, and the one after it
+  // free entries for two writes
   assign first_slot = ~shifted_valid & {shifted_valid[DEPTH-2:0], 1'b1};
   assign second_slot = write_first_valid ? {first_slot[DEPTH-2:0], 1'b0} : first_slot;
 
@@ -97,7 +97,7 @@ module pwe_chunk_links (
     queue_link <= next_link;
   end
 
-  // a read of a link still queued takes the newest queued copy
+  // A read of a link still queued takes the newest queued copy.
   logic bypass_hit;
   logic [26:0] bypass_link;
   logic read_pending;

@@ -8,12 +8,12 @@ module pwe_decap (
   output logic in_ready,
   input  pwe_pkg::beat_t in_beat,
 
-  // decapsulated frames, byte 0 the inner destination address
+  // decapsulated frames
   output logic out_valid,
   input  logic out_ready,
   output pwe_pkg::beat_t out_beat,
 
-  // frame headers for the decision pipeline of the reorder unit
+  // frame headers for the reorder unit
   output logic head_valid,
   input  logic head_ready,
   output logic head_header_ok,
@@ -25,7 +25,7 @@ module pwe_decap (
   output logic [15:0] head_number,
   output logic [9:0] head_pseudowire,
 
-  // receive contexts: fetched for that pipeline, written back by it
+  // receive context port
   input  logic fetch_valid,
   input  logic [9:0] fetch_pseudowire,
   output logic [63:0] fetched_word,
@@ -33,7 +33,7 @@ module pwe_decap (
   input  logic [9:0] store_pseudowire,
   input  logic [63:0] store_word,
 
-  // verdict on each header, in frame order
+  // header verdicts
   input  logic header_verdict_valid,
   input  logic [1:0] header_verdict_reason,
   input  logic [5:0] header_verdict_length,
@@ -72,7 +72,7 @@ module pwe_decap (
     end
   end
 
-  pwe_beat_fifo #(
+  pwe_fifo #(
     .WIDTH(BEAT_BITS),
     .DEPTH(FRAME_DEPTH)
   ) u_frames (
@@ -109,8 +109,8 @@ module pwe_decap (
     .head_pseudowire(head_pseudowire)
   );
 
-  // receive contexts: 4 macros of 256 pseudowires; fetches and write-backs come on
-  // alternate cycles, so the port is never contended
+  // Fetches and write-backs come on alternate cycles, so the macro port is never
+  // contended.
   logic [63:0] captured [4];
   logic [1:0] read_macro;
   logic [1:0] select_macro;
@@ -157,7 +157,8 @@ module pwe_decap (
     select_pseudowire <= read_pseudowire;
   end
 
-  // the write-back of the operation two ahead lands after this fetch read the macro
+  // The write-back of the operation two ahead lands after this fetch has read the macro,
+  // so the fetch compares with it.
   logic last_valid;
   logic [9:0] last_pseudowire;
   logic [63:0] last_word;
@@ -191,6 +192,7 @@ module pwe_decap (
   ) u_verdicts (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(header_verdict_valid),
     .push_data({header_verdict_reason != 2'd0, header_verdict_length}),
     .pop(verdict_take),

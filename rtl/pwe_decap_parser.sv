@@ -3,7 +3,7 @@ module pwe_decap_parser (
   input  logic rst_n,
   input  logic [19:0] label_base,
 
-  // the beat on offer, whether a header beat may be taken, and whether it was
+  // beat on offer and its handshake
   input  logic [255:0] beat_data,
   input  logic [31:0] beat_keep,
   input  logic beat_first,
@@ -24,7 +24,7 @@ module pwe_decap_parser (
   output logic [9:0] head_pseudowire
 );
 
-  // keep count of a beat: contiguous from byte 0
+  // bytes in a beat
   function automatic logic [5:0] bytes_of(input logic [31:0] keep);
     bytes_of = '0;
     for (int i = 0; i < 32; i++) begin
@@ -34,7 +34,7 @@ module pwe_decap_parser (
     end
   endfunction
 
-  // beat index within the frame, saturating at 3
+  // beat index
   logic [1:0] index;
   logic [1:0] beat_index;
 
@@ -57,7 +57,7 @@ module pwe_decap_parser (
     end
   end
 
-  // a header is parsed with the second beat, or with the first when it is the only one
+  // A header is parsed with the second beat, or with the first when it is the only one.
   logic trigger;
   logic header_beat;
   logic single;
@@ -147,7 +147,7 @@ module pwe_decap_parser (
     end
   end
 
-  // frame length as far as it is known at the trigger
+  // frame length known so far
   logic ended;
   logic [6:0] known_bytes;
 
@@ -166,7 +166,7 @@ module pwe_decap_parser (
   logic resolved;
   logic push;
 
-  // lengths still open after the second beat are settled by the third
+  // Lengths still open after the second beat are settled by the third.
   logic third;
   logic [6:0] third_bytes;
   logic short;

@@ -5,6 +5,7 @@ module pwe_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -15,9 +16,9 @@ module pwe_fifo #(
 
   localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
 
-  logic [WIDTH-1:0] entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0] entries [2**POINTER_BITS];
 
   function automatic logic [POINTER_BITS-1:0] following(input logic [POINTER_BITS-1:0] pointer);
     following = pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -46,10 +47,29 @@ module pwe_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // gated entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] entry;
+
+    pwe_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_BITS'(i)),
+      .rst_n(rst_n),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= push_data;
     end
+
+    assign entries[i] = entry;
+  end
+
+  // spare entries, never read
+  for (genvar i = DEPTH; i < 2**POINTER_BITS; i++) begin : g_spare
+    assign entries[i] = '0;
   end
 
 endmodule

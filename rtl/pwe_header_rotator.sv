@@ -3,7 +3,7 @@ module pwe_header_rotator (
   input  logic rst_n,
   input  logic scan_en,
 
-  // frame beats with the byte count of each
+  // frame beats
   input  logic in_valid,
   output logic in_ready,
   input  logic [255:0] in_data,
@@ -12,7 +12,7 @@ module pwe_header_rotator (
   input  logic in_last,
   input  logic in_error,
 
-  // header verdict of the frame at the head
+  // header verdict
   input  logic verdict_valid,
   input  logic verdict_drop,
   input  logic [5:0] verdict_length,
@@ -23,7 +23,7 @@ module pwe_header_rotator (
   output pwe_pkg::beat_t out_beat
 );
 
-  // frame state, taken from the verdict at the first beat
+  // frame state
   logic flush;
   logic drop;
   logic skip_beat;
@@ -33,7 +33,7 @@ module pwe_header_rotator (
   logic frame_skip;
   logic [4:0] frame_shift;
 
-  // a frame's own values while its last beat is sent alone
+  // While a last beat is sent alone, the next frame's verdict must not be used.
   logic fresh;
 
   assign fresh = in_first && !flush;
@@ -41,7 +41,7 @@ module pwe_header_rotator (
   assign skip_beat = fresh ? verdict_length[5] : frame_skip;
   assign shift = fresh ? verdict_length[4:0] : frame_shift;
 
-  // previous beat, and a last one still to be sent alone
+  // previous beat
   logic held_valid;
   logic [255:0] held_data;
   logic [5:0] held_bytes;
@@ -61,7 +61,7 @@ module pwe_header_rotator (
   assign b_ready = !out_valid || out_ready;
   assign a_ready = !a_valid || b_ready;
 
-  // what the beat on offer does
+  // beat classification
   logic header_beat;
   logic opening;
   logic single;
@@ -138,7 +138,7 @@ module pwe_header_rotator (
     end
   end
 
-  // coarse stage: eight-byte steps out of the pair
+  // coarse stage, eight-byte steps
   logic [511:0] pair_data;
   logic [319:0] coarse;
   logic [5:0] out_bytes;
@@ -200,7 +200,7 @@ module pwe_header_rotator (
     end
   end
 
-  // fine stage: byte steps, then the output register
+  // fine stage, byte steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

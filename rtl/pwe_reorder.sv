@@ -348,6 +348,7 @@ module pwe_reorder #(
   ) u_slots (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_valid(slot_valid),
     .write_context(slot_context),
     .write_slot(slot_slot),
@@ -496,6 +497,7 @@ module pwe_reorder #(
   pwe_reorder_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .token_push(token_valid),
     .token_release(token_release),
     .token_count(token_count),

@@ -70,8 +70,8 @@ module pwe_reorder_buffer (
     stage_data <= write_data;
   end
 
-  // bank arbitration: a read always takes its bank, and every write passes through the
-  // bank's one-word buffer, which writes the macro in the next cycle without a read
+  // A read always takes its bank. Every write passes through the bank's one-word buffer
+  // and reaches the macro in the next cycle without a read.
   logic [7:0] bank_read;
   logic [7:0] stage_hit;
   logic [7:0] buffer_valid;
@@ -83,8 +83,8 @@ module pwe_reorder_buffer (
 
   assign stage_taken = stage_valid && buffer_load[stage_bank];
 
-  // a frame counts as written once the write buffers that held its words have drained,
-  // so a read never finds its word still waiting here
+  // The writer counts a frame as written once these buffers have drained, so a read
+  // never meets a word still waiting here.
   assign write_pending = buffer_valid;
   assign write_drained = buffer_drain;
 
@@ -193,7 +193,7 @@ module pwe_reorder_buffer (
     assign capture_data[k] = {capture_hi, capture_lo} & {256{output_select[k]}};
   end
 
-  // bank mux, registered as the output
+  // bank mux into the output register
   logic output_enable;
   logic output_clock;
   logic [255:0] bank_data;

@@ -3,7 +3,7 @@ module pwe_reorder_context (
   input  logic rst_n,
   input  logic scan_en,
 
-  // one write port, shared by every context
+  // shared write port
   input  logic write,
   input  logic write_gap,
   input  logic write_owner,
@@ -21,7 +21,7 @@ module pwe_reorder_context (
   input  logic [15:0] now,
   input  logic timeout_enable,
 
-  // lookup by pseudowire one cycle ahead of the read, and the state selected onto the shared read bus
+  // lookup and shared read bus
   input  logic [9:0] lookup,
   output logic match,
   input  logic select,
@@ -42,7 +42,7 @@ module pwe_reorder_context (
   output logic [15:0] stamp
 );
 
-  // state, behind clock gates that also open in reset
+  // gated state
   logic valid;
   logic [9:0] pseudowire;
   logic [15:0] expected;
@@ -112,7 +112,7 @@ module pwe_reorder_context (
     end
   end
 
-  // a gap times out at the tick that reaches its deadline
+  // gap timeout
   logic timed_out;
 
   always_ff @(posedge clk) begin
@@ -125,7 +125,7 @@ module pwe_reorder_context (
     end
   end
 
-  // a frame at the head that is not yet in the buffer stops the release requests
+  // release held for an unwritten head
   logic blocked;
 
   always_ff @(posedge clk) begin
@@ -138,7 +138,8 @@ module pwe_reorder_context (
     end
   end
 
-  // the lookup sees the write landing in the same cycle
+  // The lookup runs a cycle ahead of the read, so it compares with the write landing in
+  // the same cycle.
   logic upcoming_valid;
   logic [9:0] upcoming_pseudowire;
 

@@ -107,7 +107,7 @@ module pwe_reorder_control #(
   // a buffered frame may need 64 chunks, so each one in flight reserves that many
   localparam int FRAME_CHUNKS = 64;
 
-  // payload: control word, header length and checks of a head; chunk of a tail; APB data
+  // payload by kind
   typedef struct packed {
     logic [2:0] kind;
     logic epoch;
@@ -116,7 +116,7 @@ module pwe_reorder_control #(
     logic [63:0] payload;
   } op_t;
 
-  // sequence arithmetic over 1..65535; 0 stands for 65535
+  // Sequence numbers run from 1 to 65535, and an expected value of 0 acts as 65535.
   function automatic logic [15:0] successor(input logic [15:0] number);
     successor = number == 16'hffff ? 16'd1 : number + 16'd1;
   endfunction
@@ -127,7 +127,7 @@ module pwe_reorder_control #(
     forward = sum[16] ? sum[15:0] + 16'd1 : sum[15:0];
   endfunction
 
-  // time base: a tick every 64 cycles
+  // gap timer ticks, one every 64 cycles
   logic [5:0] prescaler;
   logic [15:0] now;
   logic tick;
@@ -168,7 +168,7 @@ module pwe_reorder_control #(
   logic [9:0] read_owner [CONTEXTS];
   logic [15:0] context_stamp [CONTEXTS];
 
-  // release requests held back while the frame at the head is not yet in the buffer
+  // held-back release requests
   logic block_valid;
   logic [CONTEXT_BITS-1:0] block_context;
 
@@ -224,7 +224,7 @@ module pwe_reorder_control #(
     );
   end
 
-  // flush in progress: one context at a time
+  // flush, one context at a time
   logic flush_active;
   logic [CONTEXT_BITS-1:0] flush_context;
   logic [15:0] flush_expected;
@@ -237,16 +237,17 @@ module pwe_reorder_control #(
     flushing[flush_context] = flush_active;
   end
 
-  // frame waiting for its last beat before the next head is decided
+  // tail record
   logic tail_pending;
   logic [1:0] tail_kind;
   logic [15:0] tail_number;
   logic [9:0] tail_pseudowire;
 
-  // buffered or held frames decided but not yet complete in the buffer
+  // stored frames not yet written
   logic [2:0] storing;
 
-  // stream queue: entries stay until their head is decided, and are issued ahead of that
+  // Headers stay queued until decided and are issued ahead of that, so an aborted one
+  // is issued again.
   localparam int STREAM_BITS = 40;
 
   logic [STREAM_BITS-1:0] stream_entry [4];
@@ -275,7 +276,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // issue phase: one operation every second cycle
+  // one operation every second cycle
   logic issue_phase;
   logic issue;
   logic issue_tail;
@@ -343,7 +344,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // write-back register of the operation ahead: context and receive word writes, pushes
+  // write-back register
   logic wb_touch;
   logic [CONTEXT_BITS-1:0] wb_context;
   logic wb_gap;
@@ -356,7 +357,7 @@ module pwe_reorder_control #(
   logic wb_ack;
   logic [EVENTS-1:0] wb_events;
 
-  // pipeline: f fetches, g reads the memory, x selects the context, y1 compares, y2 decides
+  // pipeline stages f, g, x, y1 and y2
   logic f_valid;
   logic g_valid;
   logic x_valid;
@@ -401,7 +402,7 @@ module pwe_reorder_control #(
   assign fetch_valid = f_valid;
   assign fetch_pseudowire = f_op.pseudowire;
 
-  // x: context read; the lookup ran in g
+  // context read
   logic [CONTEXTS-1:0] service_select;
   logic [CONTEXTS-1:0] excluded;
   logic [CONTEXTS-1:0] free_first;
@@ -485,7 +486,7 @@ module pwe_reorder_control #(
   end
 
 
-  // y1: take the newest state of the context and the receive word
+  // bypass from the write-back register
   logic wb_applies;
   logic a_hit;
   logic [CONTEXT_BITS-1:0] a_context;
@@ -512,7 +513,7 @@ module pwe_reorder_control #(
     a_word = wb_store && wb_store_pseudowire == y1_op.pseudowire ? wb_store_word : y1_word;
   end
 
-  // y1: receive checks of a head
+  // receive checks
   logic w_valid;
   logic w_control_word;
   logic w_sequencing;
@@ -555,7 +556,7 @@ module pwe_reorder_control #(
   assign number = p_number;
   assign sequenced = w_sequencing && w_control_word && number != 16'd0;
 
-  // y1: offset of the number from the expected one, modulo 65535
+  // offset modulo 65535
   logic [15:0] base_expected;
   logic [2:0] base_stale;
   logic [16:0] difference;
@@ -576,7 +577,7 @@ module pwe_reorder_control #(
   assign beyond = !offset[15] && offset[15:6] != 10'd0;
   assign late = offset[15] && offset != 16'hffff;
 
-  // y1: first buffered frame after the gap
+  // first frame after the gap
   logic [5:0] gap;
   logic gap_found;
 
@@ -591,7 +592,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // y1: retries
+  // retries
   logic own_flush;
   logic head_store;
   logic room_header;
@@ -684,7 +685,7 @@ module pwe_reorder_control #(
     y2_free <= y1_free;
   end
 
-  // y2: decision
+  // decision
   logic act;
   logic is_head;
   logic is_tail;
@@ -758,7 +759,7 @@ module pwe_reorder_control #(
   assign service_end = is_service && y2_hit && y2_own_flush && y2_present == 64'd0 && (!flush_held || release_room);
   assign sequence_flush = act && y2_kind == KIND_SEQUENCE && y2_hit;
 
-  // y2: next state of the context
+  // next context state
   logic touch;
   logic next_gap;
   logic next_owner;
@@ -821,7 +822,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // y2: receive context write
+  // receive context write
   logic next_store;
   logic [63:0] next_word;
 
@@ -861,7 +862,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // y2: pushes
+  // queue pushes
   logic next_frame_push;
   logic next_token_push;
   logic next_token_release;
@@ -893,7 +894,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // y2: events
+  // events
   logic [EVENTS-1:0] next_events;
 
   always_comb begin
@@ -907,7 +908,7 @@ module pwe_reorder_control #(
     next_events[EV_REORDER_FULL_SKIP] = service_skip && !y2_own_flush && !y2_timed_out;
   end
 
-  // y2: control registers, seen by the next operation in y1
+  // control registers
   assign stream_commit = is_head;
   assign stream_abort = y2_valid && !y2_squash && y2_abort && y2_kind == KIND_HEAD;
 
@@ -1087,8 +1088,8 @@ module pwe_reorder_control #(
   assign tbl_ack = wb_ack;
   assign events = wb_events;
 
-  // service requests: round robin over the contexts, or the oldest waiting one when the
-  // buffer is nearly full and nothing can be released
+  // Service requests go round robin over the contexts. When the buffer is nearly full and
+  // nothing can be released, the oldest waiting context is served.
   logic [CONTEXTS-1:0] requests;
   logic [CONTEXT_BITS-1:0] last_served;
   logic [CONTEXTS-1:0] above;
@@ -1147,7 +1148,7 @@ module pwe_reorder_control #(
     end
   end
 
-  // sweep for the context allocated longest ago among those waiting on a gap
+  // oldest waiting context
   logic [CONTEXT_BITS-1:0] sweep;
   logic best_valid;
   logic [CONTEXT_BITS-1:0] best;

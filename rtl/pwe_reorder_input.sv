@@ -27,7 +27,7 @@ module pwe_reorder_input #(
   output logic [7:0] pass_instance,
   output logic pass_learn,
 
-  // everything else goes to the writer
+  // frames for the writer
   output logic store_valid,
   input  logic store_ready,
   output pwe_pkg::beat_t store_beat,
@@ -42,7 +42,7 @@ module pwe_reorder_input #(
   output logic tail_valid,
   output logic tail_error,
 
-  // buffered frames still waiting here, by context and slot
+  // buffered frames not yet at the writer
   output logic [3:0] waiting_valid,
   output logic [CONTEXT_BITS-1:0] waiting_context [4],
   output logic [5:0] waiting_slot [4]

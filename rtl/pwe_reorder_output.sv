@@ -1,8 +1,9 @@
 module pwe_reorder_output (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
-  // one token a frame, in decision order: 0 passes at once, 1 comes from the buffer
+  // one token a frame in decision order, set for a frame from the buffer
   input  logic token_push,
   input  logic token_release,
   output logic [3:0] token_count,
@@ -40,6 +41,7 @@ module pwe_reorder_output (
   ) u_tokens (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(token_push),
     .push_data(token_release),
     .pop(token_pop),

@@ -26,7 +26,7 @@ module pwe_reorder_reader (
   output logic give,
   output logic [7:0] give_chunk,
 
-  // words in order; a void entry stands for an announced frame dropped as errored
+  // words in order, with void entries for dropped frames
   output logic out_valid,
   output logic out_void,
   output pwe_pkg::beat_t out_beat,
@@ -52,7 +52,7 @@ module pwe_reorder_reader (
     logic learn;
   } descriptor_t;
 
-  // walker: follows the links and queues one descriptor a chunk, one link read at a time
+  // link walker, one descriptor a chunk
   logic walking;
   logic requesting;
   logic walk_head;
@@ -149,6 +149,7 @@ module pwe_reorder_reader (
   ) u_descriptors (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(descriptor_push),
     .push_data(descriptor_in),
     .pop(descriptor_pop),
@@ -159,7 +160,7 @@ module pwe_reorder_reader (
 
   assign descriptor_count = descriptor_fill;
 
-  // issuer: one word a cycle while the output queue has room for it
+  // word reads within the queue credit
   localparam int QUEUE_DEPTH = 5;
 
   logic [2:0] word;
@@ -193,7 +194,7 @@ module pwe_reorder_reader (
   assign give_chunk = descriptor.chunk;
   assign error_drop = chunk_done && descriptor.discard && descriptor.first;
 
-  // side information travels beside the four-cycle read
+  // side information for the four-cycle read
   typedef struct packed {
     logic void_entry;
     logic first;
@@ -248,7 +249,7 @@ module pwe_reorder_reader (
 
   assign entry_in = {side[3].void_entry, read_data, side[3].first, side[3].last, side[3].last_byte, side[3].pseudowire, side[3].instance_id, side[3].learn};
 
-  pwe_beat_fifo #(
+  pwe_fifo #(
     .WIDTH(ENTRY_BITS),
     .DEPTH(QUEUE_DEPTH)
   ) u_queue (

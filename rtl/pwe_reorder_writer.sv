@@ -4,7 +4,7 @@ module pwe_reorder_writer #(
   input  logic clk,
   input  logic rst_n,
 
-  // frames that do not pass at once, with their verdict on every beat
+  // frames to store or drop
   input  logic in_valid,
   output logic in_ready,
   input  pwe_pkg::beat_t in_beat,
@@ -46,13 +46,13 @@ module pwe_reorder_writer #(
   output logic [7:0] slot_chunk,
   input  logic slot_ready,
 
-  // end of a frame whose verdict waits for its last beat
+  // tail of a frame whose verdict waits for it
   output logic tail_valid,
   output logic tail_error,
   output logic tail_chain,
   output logic [7:0] tail_chunk,
 
-  // a stored frame that has had its last beat but is not yet whole in the buffer
+  // stored frame not yet whole in the buffer
   output logic closing_valid,
   output logic [CONTEXT_BITS-1:0] closing_context,
   output logic [5:0] closing_slot,
@@ -91,7 +91,7 @@ module pwe_reorder_writer #(
   assign store_now = frame_stored && !(starting ? 1'b0 : truncated) && !out_of_chunks;
   assign inner_link = !starting && need_chunk && take_valid && current_chunk != head_chunk;
 
-  // the head link is written the cycle after the last beat, from this register
+  // head link, one cycle after the last beat
   logic head_pending;
   logic closing;
   logic slot_pending;
@@ -158,8 +158,8 @@ module pwe_reorder_writer #(
     end
   end
 
-  // links: an inner chunk gets its link when the next one is taken, the last one at the
-  // last beat, and the head one after it because it carries the error bit
+  // An inner chunk gets its link when the next chunk is taken, the last chunk at the last
+  // beat. The head chunk's link carries the error bit, so it follows one cycle later.
   logic [7:0] last_chunk;
   logic single;
   logic frame_error;
@@ -216,7 +216,7 @@ module pwe_reorder_writer #(
     end
   end
 
-  // an inner chunk that fills at the last beat takes the second port
+  // An inner chunk that fills at the last beat takes the second port.
   always_comb begin
     link_first_valid = accept && links_needed;
     link_first_chunk = current_chunk;
@@ -254,8 +254,8 @@ module pwe_reorder_writer #(
 
   assign slot_valid = slot_pending;
 
-  // closing: the last word leaves the write stage and every pointer is out; settling: the
-  // write buffers that held anything then drain, so the frame is whole in the macros
+  // The frame closes when its last word has left the write stage and its pointers are
+  // out, then settles while the write buffers that held anything drain.
   logic closing_tail;
   logic closing_error;
   logic closing_stored;

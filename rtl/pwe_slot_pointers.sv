@@ -5,15 +5,16 @@ module pwe_slot_pointers #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
-  // head chunk of a frame the writer has started
+  // head chunks from the writer
   input  logic write_valid,
   input  logic [CONTEXT_BITS-1:0] write_context,
   input  logic [5:0] write_slot,
   input  logic [7:0] write_chunk,
   output logic write_ready,
 
-  // release requests in output order; direct ones carry their chunk
+  // release requests in output order
   input  logic request_valid,
   input  logic request_direct,
   input  logic request_announced,
@@ -58,6 +59,7 @@ module pwe_slot_pointers #(
   ) u_requests (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(request_valid),
     .push_data({request_direct, request_announced, request_context, request_slot, request_chunk, request_pseudowire}),
     .pop(queue_take),
@@ -68,7 +70,7 @@ module pwe_slot_pointers #(
 
   assign {queue_direct, queue_announced, queue_context, queue_slot, queue_chunk, queue_pseudowire} = queue_entry;
 
-  // pipeline: s0 addresses the macro, s1 reads it, s2 merges
+  // read, capture and merge stages
   logic s0_valid;
   logic s0_write;
   logic s0_direct;
@@ -97,7 +99,8 @@ module pwe_slot_pointers #(
   logic [7:0] s2_chunk;
   logic [9:0] s2_pseudowire;
 
-  // pending write-back and the newest write; one head-chunk write is in flight at a time
+  // Only one head-chunk write is in flight at a time, so a read compares with the newest
+  // write alone.
   logic pending_valid;
   logic [MACRO_BITS-1:0] pending_macro;
   logic [7:0] pending_address;
@@ -170,7 +173,7 @@ module pwe_slot_pointers #(
     s2_pseudowire <= s1_pseudowire;
   end
 
-  // macros: a read in s0 has the port, the pending write takes any other cycle
+  // macro ports
   logic [63:0] captured [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_port
@@ -191,7 +194,7 @@ module pwe_slot_pointers #(
     end
   end
 
-  // s2: the newest write to the same word wins over the macro data
+  // merge on the newest word
   logic [63:0] base;
   logic [63:0] merged;
   logic [7:0] pointer;
@@ -242,6 +245,7 @@ module pwe_slot_pointers #(
   ) u_releases (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(s2_valid && !s2_write),
     .push_data({s2_announced, s2_direct ? s2_chunk : pointer, s2_pseudowire}),
     .pop(release_take),
