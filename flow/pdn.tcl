@@ -35,12 +35,25 @@ foreach column $columns {
 set die [$block getDieArea]
 set left [expr {[$die xMin] / double($dbu)}]
 set right [expr {[$die xMax] / double($dbu)}]
-set straps {}
-foreach centre [lsort -real $centres] {
-  if {[llength $straps] == 0 || $centre - [lindex $straps end] > $pair_width + 2.0} {
-    lappend straps $centre
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set notch_x [expr {$x / double($dbu)}]
   }
 }
+
+# drops a pair that would touch the one before it
+proc thin {centres least} {
+  set kept {}
+  foreach centre [lsort -real $centres] {
+    if {[llength $kept] == 0 || $centre - [lindex $kept end] > $least} {
+      lappend kept $centre
+    }
+  }
+  return $kept
+}
+
+set straps [thin $centres [expr {$pair_width + 2.0}]]
 set spaced {}
 set previous [expr {$left + 10.0 - 40.0}]
 foreach centre [concat $straps [expr {$right - 10.0}]] {
@@ -51,6 +64,11 @@ foreach centre [concat $straps [expr {$right - 10.0}]] {
   lappend spaced $centre
   set previous $centre
 }
+
+# the straps keep 3 um off the notch's vertical edge, where the network input pins are
+set spaced [thin [lmap centre $spaced {
+  expr {abs($centre - $notch_x) < $pair_width / 2.0 + 3.0 ? $notch_x - $pair_width / 2.0 - 3.0 : $centre}
+}] [expr {$pair_width + 2.0}]]
 
 # core grid: rails on M1 and M2, M9 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9

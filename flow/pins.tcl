@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# pins keep a micron clear of the supply straps near them, whose via stacks reach down to the pin layers
+# pins keep a micron clear of the supply straps that cross their edge, whose via stacks reach down to the pin
+# layers
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -49,8 +50,8 @@ foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
-        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        lappend straps [list [[$box getTechLayer] getName] [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
@@ -74,7 +75,10 @@ proc spread_layer {names edge layer from to} {
   set grid [$::block findTrackGrid [$::tech findLayer $layer]]
   set keep_clear {}
   foreach strap $::straps {
-    lassign $strap x0 y0 x1 y1
+    lassign $strap strap_layer x0 y0 x1 y1
+    if {($edge in {west notch_x}) != ($strap_layer eq "M8")} {
+      continue
+    }
     switch $edge {
       west {set near [expr {$x0 < 2.0}]}
       south {set near [expr {$y0 < 2.0}]}

@@ -1,3 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 synth-1,synthesis,-0.055,,,,,81979,first-placement.rst
 place-1,detailed placement,-0.599,-440.0,0.025,0.099,,88396,first-placement.rst
+floorplan-2,floorplan (stopped at pins),,,,,,,notch-pins.rst
+synth-3,synthesis,-0.005,,,,,80408,notch-pins.rst
+place-3,detailed placement,-0.157,-12.8,-0.009,0.099,,86180,notch-pins.rst
