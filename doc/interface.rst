@@ -204,7 +204,9 @@ Bits   Field         Meaning
 Bits 63:32 are the configuration fields and bits 31:0 the sequence field. While the pseudowire holds a
 reorder context, a read shows the context's live expected number and stale run in bits 31:0. A sequence
 command on a pseudowire that holds a context first flushes it in order, as a resynchronization does,
-and then writes the field. Its ``TABLE_CMD`` write completes when the flush has started. The context
+and then writes the field. Its ``TABLE_CMD`` write completes when the flush has started, and a sequence
+command for a pseudowire that is already being flushed waits. The owner answers a table 0 request 5 to 8
+cycles after it sees it, and later while traffic or a flush holds the context pipeline. The context
 memories are not cleared by reset and are undefined after power-up. Software sets up a pseudowire with a
 configuration write and then a sequence command, normally with expected = 1 and stale run = 0.
 
@@ -742,7 +744,8 @@ APB write of a context during traffic
 A write of a receive or transmit context is served in a free slot of the context pipeline, under the
 same compare as the frames, and a frame always sees one whole context word. A frame accepted after the
 write completes uses the new configuration, and a frame accepted before the request was taken uses the
-old one. For a frame in between either is correct. A write without the sequence command replaces only
+old one. For a frame in between either is correct. A buffered frame keeps the instance and learn bits
+of its own decision, even when it leaves after a configuration write. A write without the sequence command replaces only
 the configuration fields and a frame's update replaces only the sequence field, so neither is lost, in
 either order, and the sequence continues across the write. The sequence command writes only the
 sequence field, and the next sequenced frame accepted after it uses its successor.
