@@ -182,6 +182,9 @@ Each sequenced frame is classed on its first beat.
 
 These settled rules complete the table.
 
+* A context keeps the slot of its expected number, and a frame at offset *d* goes into slot (that slot
+  + *d*) mod 64. The slot moves with the expected number. The number mod 64 is not used, because 65535
+  is not a multiple of 64 and such a slot would collide across the wrap.
 * A frame whose slot is already taken, including *d* = 0 while the frame numbered expected is buffered,
   is a duplicate. It is dropped, counted as stale, and changes no state.
 * The stale run counts stale frames whose last beat is clean, and an errored stale frame leaves it as it
@@ -204,7 +207,9 @@ These settled rules complete the table.
   ``reorder_timeout`` x 64 cycles the context skips to its next buffered frame. The timer ticks every 64
   cycles, so the skip comes between (*T* - 1) x 64 and *T* x 64 cycles after the gap began, plus up to
   about 8. A gap begins when expected changes, or the context is taken, and the frame numbered expected is
-  absent. A new timeout applies to gaps that begin after it is written.
+  absent. A new timeout applies to gaps that begin after it is written. A skip and the release of the
+  frame after the gap are one context operation, and no skip is taken while that frame's last beat is
+  missing.
 * A frame that needs the buffer, an in-window frame of a pseudowire that holds or can get a context or a
   frame beyond the window, is decided only when at least 64 chunks (16,384 bytes) are free for it and for
   every other buffered frame still being written. Until then it waits. A frame of up to 16,384 bytes
@@ -213,14 +218,15 @@ These settled rules complete the table.
   those waiting on a gap skips it in the same way, so a full buffer cannot stop the release. Two
   contexts taken more than 65,536 timer ticks apart may be chosen in the wrong order.
 * A sequence command for a pseudowire that holds a context first flushes the context in order, as a
-  resynchronization does, and then sets expected.
+  resynchronization does, and then sets expected. A flush waits for a frame of its pseudowire that is
+  still being written and releases it in order.
 * A frame passed at once keeps its error bit, and a buffered frame that ended errored is dropped at its
   turn. Whether a frame is passed at once or buffered depends on whether the frame before it has already
   left the buffer, so an errored frame that closely follows buffered frames may leave with its error bit
   or be dropped. Both outcomes are correct.
 
-Frames of one pseudowire leave in sequence order. Frames of different pseudowires leave in the order of
-their decisions, cut-through frames at arrival and buffered frames at release, and a frame is never
+Frames of one pseudowire leave in sequence order, and expected advances when a release is decided.
+Frames of different pseudowires leave in the order of their decisions, cut-through frames at arrival and buffered frames at release, and a frame is never
 interleaved with another. The reset value of ``reorder_timeout``, 256 ticks, is 16,384 cycles or
 11.65 us, while 200 Gb/s fills the 64 KB buffer in 2.6 us, so under load a gap is usually skipped because
 the buffer fills before it times out.
@@ -229,6 +235,61 @@ After ``rst_n`` every context is free and the buffered frames are gone. The live
 stale run of a context are lost, and its receive context still holds the values from when the context was
 taken. Such a pseudowire resynchronizes through the stale run or a frame beyond the window, or by a
 sequence command.
+
+Protocol model
+--------------
+
+The reorder protocol and the pipeline that updates its memories are model-checked in Murphi, as
+described in Reorder protocol models. The message model follows frames, reorder contexts
+and chunks one decision at a time, at a size with one context and at a size with two. The pipeline model
+follows one read-modify-write memory and three buffer banks one clock edge at a time.
+
+The message model checks that every chunk has exactly one owner, that a released frame's chunks hold
+the pseudowire, number and chunk index written, that the numbers released by a pseudowire advance by 1
+to the half, that a pseudowire holds at most one context, that a frame waiting for buffer space never
+depends on a gap timer, and that some rule is always enabled. The pipeline model checks that each merge
+sees its word as every earlier operation left it, that neither the write-back register nor a bank
+buffer is overwritten while full, and that an operation waits at most 2 cycles and a word at most 3.
+
+======================  =========  ===========  =====
+Run                     States     Rules fired  Time
+======================  =========  ===========  =====
+Messages, one context   4,422,561  20,908,181   200 s
+Messages, two contexts  3,116,579  14,777,564   126 s
+Pipeline                4,255,468  32,339,926   76 s
+======================  =========  ===========  =====
+
+The models leave out the reader's timing and the output merge, the gap timer's value, frames longer than
+the reservation, ``rst_n``, configuration writes, sequence commands with a value other than 1, and the
+order of contexts taken more than 65,536 ticks apart. The pipeline model uses one memory of 2 words of 2
+fields to stand for the slot pointers, chunk links and receive contexts. It does not check that the reader
+addresses a word no sooner than 4 cycles after its write, when every word of a frame is in its bank.
+
+Every rule below was found missing by the checker on a model without it, and is part of the rules
+above. Each counterexample is run as a directed test, described in Reorder protocol models, section
+Counterexamples and directed tests.
+
+===================================  ==============================================  ===========================================
+Case                                 Counterexample                                  Rule
+===================================  ==============================================  ===========================================
+Slot taken from the number           frame 1 lies 3 ahead across the wrap in the     slot relative to the expected number's slot
+                                     slot of 5 and is released as 5
+Duplicate in the window              a second copy overwrites the slot pointer and   a taken slot makes a duplicate
+                                     the first copy's chunks leak
+Duplicate of the expected number     a copy of a buffered frame passes as in order   a taken slot at offset 0 makes a duplicate
+Skip onto a frame still arriving     the release reads an unwritten chain            no skip onto a frame without its last beat
+No reservation at the first beat     a frame waits for a chunk mid-frame while the   admission at 64 free chunks, same threshold
+                                     release waits for it, and the block hangs       for the nearly-full skip
+Frame of a pseudowire being flushed  a frame is placed against the old expected      the frame waits at its first beat
+                                     number
+Flush of a frame still arriving      a sequence command flushes an unfinished frame  the flush waits for the frame's last beat
+Compare at the merge only            a read two cycles after an update merges on     compare at the read and at the merge
+                                     the old word (frames 101 and 102)
+Write-back register full             a second update finds the register still full   input held while s1 holds an update and the
+                                                                                     register stays full
+Bank buffer full                     a second write to a read bank overwrites the    the writer stalls
+                                     waiting word (the reads of chunks 1 and 2)
+===================================  ==============================================  ===========================================
 
 MAC table and learning
 ----------------------
@@ -517,7 +578,10 @@ APB write of another table                               It takes a free slot, a
 Two frames with one new source address                   The learn queue discards the duplicate, and one that slips
                                                          past it ends as a refresh or as nothing.
 Learn, refresh, ageing and APB write of one MAC entry    One update runs at a time, held from its read to its write.
-Buffer nearly full                                       The context that has waited longest skips its gap.
+Buffer nearly full                                       The context taken longest ago skips its gap.
+Release, arrival and flush on one context                One flush at a time, admission at 64 free chunks, and
+                                                         no skip onto an unfinished frame (section Protocol
+                                                         model).
 Clock-gated registers at a synchronous reset             Every gate enable is the update enable or the reset, and
                                                          ``pwe_clock_gate`` takes the reset as a port.
 =======================================================  ============================================================
