@@ -19,10 +19,10 @@ R1   Reads of 2-word frames from chunks 1 and 2        serious   The writer stal
      write buffer overflows and a write is lost.
 R2   Frames 101 and 102 of one pseudowire update       serious   Every read-modify-write memory has a              ``test=reorder``,
      one slot-pointer word two cycles apart, and the             write-back register with an address compare       reorder pipeline
-     second write-back erases the first pointer.                 against every update in flight.                   model
+     second write-back erases the first pointer.                 against each update in flight.                    model
 R3   A plain increment sends sequence 0 after          serious   0 is not sequenced and passes unchecked. 1        ``test=reorder``,
-     65535, so a standard peer times out every                   follows 65535 on both sides, and offsets are      ``test=encap``,
-     65,535 frames and a received 0 is dropped.                  taken modulo 65535.                               reorder message
+     65535. A standard peer then times out every                 follows 65535 on both sides, and offsets are      ``test=encap``,
+     65,535 frames, and a received 0 is dropped.                 taken modulo 65535.                               reorder message
                                                                                                                    model
 R4   An APB context write during traffic is lost       serious   Context writes enter the context pipeline         ``test=encap``
      to a frame's write-back, or moves a live                    under the same compare and replace only the
@@ -31,7 +31,7 @@ R4   An APB context write during traffic is lost       serious   Context writes 
 R5   An access frame with a bad FCS has left by its    serious   ``tuser[1]`` marks an errored frame on its last   ``test=errors``
      last beat, reaches a pseudowire with a fresh                beat, outputs included. The chunk links carry
      FCS and has its source learned.                             it, and learns wait for a clean last beat.
-R6   Registers behind clock gates miss the             serious   Every gate enable is the update enable or the     ``test=reset_traffic``,
+R6   Registers behind clock gates miss the             serious   Each gate enable is the update enable or the      ``test=reset_traffic``,
      synchronous reset, so a reorder context keeps               reset, and the clock-gate wrapper takes the       sign-off gate-level
      chunks that the free list also holds.                       reset as a port.                                  runs from all ones
 R7   After 70 lost frames or a peer restart the        serious   A frame beyond the window, or a stale frame       ``test=reorder``,
@@ -49,7 +49,7 @@ R10  A 165-um reorder buffer leaves 7.8-um             serious   The buffer take
      channels that get no taps, beside 256 capture               under the notch. Channels that hold cells are
      flops a column.                                             at least 14 um, and narrower gaps are blocked.
 R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid and
-     straps never cross the rails or the macro                   straps over every channel and macro column, at    IR checks
+     straps never cross the rails or the macro                   straps over each channel and macro column, at     IR checks
      stripes.                                                    a pitch of at most 40 um. M8 only meshes M9.
 R12  The cell ceiling of 172,000 lets a netlist of     minor     None. The ceiling bounds synthesis settings,      run table, cells
      258,000 cells pass.                                         and the sizing parameter brings the count to      at each synthesis
@@ -65,7 +65,7 @@ R16  A 2.5-um sliver lies between the 168-um buffer    minor     A hard placemen
 R17  The early SRAM clock shrinks to about 30 ps at    minor     One or two hold buffers are budgeted for each     sign-off hold at the
      FF, which leaves about zero hold slack at the               macro input.                                      fast corner
      macro inputs.
-R18  With ``tm_in`` frames A, B, A on one pseudowire,  minor     Every frame in flight is compared.                ``test=encap``
+R18  With ``tm_in`` frames A, B, A on one pseudowire,  minor     Each frame in flight is compared.                 ``test=encap``
      comparing only the previous frame repeats a
      sequence number.
 R19  A learn into a set of four valid ways, and the    minor     The oldest entry that is not static is            ``test=mac``

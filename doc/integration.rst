@@ -9,13 +9,13 @@ Goldeneye-PWE specification.
 Clocks
 ------
 
-========  ========  ======================================================
+========  ========  =====================================================
 Clock     Period    Use
-========  ========  ======================================================
-``clk``   711.1 ps  every stream port, the data path and the register file
+========  ========  =====================================================
+``clk``   711.1 ps  each stream port, the data path and the register file
 ``pclk``  10 ns     the APB slave only, asynchronous to ``clk``
 both      10 ns     scan shift (``shift`` mode)
-========  ========  ======================================================
+========  ========  =====================================================
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The block's own trees start at the clock pins. The chip must deliver ``clk`` to the block
@@ -37,21 +37,20 @@ Port timing
 
 The budget is the part of the clock cycle that belongs to the logic outside the block, on inputs and on
 outputs. It is measured from the mean clock arrival at the block's port registers, with 0 as the
-minimum delay. Every stream input goes straight to a register and every output comes from one, so the
+minimum delay. Each stream input goes straight to a register and each output comes from one, so the
 outside logic must keep to its budget for each of them. Inputs are timed with a BUFx4 driver and
 outputs with a 10-fF load.
 
-=============================================  ======================  ======  ============================
+=============================================  ======================  ======  ===============================
 Port                                           Edge of block           Budget  Mode
-=============================================  ======================  ======  ============================
+=============================================  ======================  ======  ===============================
 ``acc_in_*``                                   west                    285 ps  ``func``
 ``apb_*``                                      west                    4 ns    ``func``, in ``pclk``
 ``tm_in_*``, ``tm_ac_out_*``, ``tm_pw_out_*``  south                   355 ps  ``func``
-``net_in_*``                                   notch, vertical 320 ps          ``func``
-``net_out_*``                                  notch,                  320 ps  ``func``
-                                               horizontal
-every port                                     as above                4 ns    ``shift``, both clocks 10 ns
-=============================================  ======================  ======  ============================
+``net_in_*``                                   notch, vertical edge    320 ps  ``func``
+``net_out_*``                                  notch, horizontal edge  320 ps  ``func``
+all ports                                      as above                4 ns    ``shift``, both clocks at 10 ns
+=============================================  ======================  ======  ===============================
 
 Pins and outline
 ----------------
@@ -77,14 +76,14 @@ resets and test ports 38. The spans and pitches are those of the planned 465 by 
 with the final one.
 Pins stand 1 um clear of the M9 straps near them, and the pin script stops if a stretch of edge has
 fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
-``net_in`` and ``net_out`` face the network MAC across the notch's edges, so the chip needs no routing
+``net_in`` and ``net_out`` face the network MAC across the notch's edges, and the chip needs no routing
 around the block for them.
 
 Power
 -----
 
 The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide in pairs, placed over every
-channel and every macro column and at most 40 um apart elsewhere. The chip grid connects to them from
+channel and each macro column and at most 40 um apart elsewhere. The chip grid connects to them from
 above. Signals use M1 to M7 only. Inside the block M8 meshes the M9 straps over the macros, and via
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 

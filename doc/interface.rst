@@ -8,39 +8,39 @@ one of ``pclk`` a ``pclk`` edge.
 Clocks, resets and test
 -----------------------
 
-=============  =====  ===  =================================================================================
+=============  =====  ===  ===================================================================
 Port           Width  Dir  Description
-=============  =====  ===  =================================================================================
-``clk``        1      in   main clock, 1.40625 GHz (711.1 ps); every stream port is timed to its rising edge
+=============  =====  ===  ===================================================================
+``clk``        1      in   main clock, 1.40625 GHz (711.1 ps), for every stream port
 ``rst_n``      1      in   reset of the ``clk`` domain, active low, asynchronous to ``clk``
 ``pclk``       1      in   APB clock, 100 MHz (10 ns), asynchronous to ``clk``
 ``presetn``    1      in   reset of the ``pclk`` domain, active low, asynchronous to ``pclk``
-``scan_en``    1      in   scan shift enable, also opens every clock gate; 0 in functional mode
-``test_mode``  1      in   bypasses both reset synchronizers; 0 in functional mode
-``scan_in``    16     in   scan chain inputs; bit 15 is in ``pclk``, bits 0 to 14 in ``clk``
-``scan_out``   16     out  scan chain outputs, same clocks as ``scan_in``; low until the chains are stitched
-=============  =====  ===  =================================================================================
+``scan_en``    1      in   scan shift enable, also opens each clock gate, 0 in functional mode
+``test_mode``  1      in   bypasses both reset synchronizers, 0 in functional mode
+``scan_in``    16     in   scan chain inputs, bit 15 in ``pclk`` and bits 0 to 14 in ``clk``
+``scan_out``   16     out  scan chain outputs, clocked as ``scan_in``, low in the RTL
+=============  =====  ===  ===================================================================
 
-Each reset is synchronized in its own domain by two flops for assertion and release, so a reset port may
+Each reset is synchronized in its own domain by two flops for assertion and release, and a reset port may
 change at any time. It must stay low for at least two cycles of its clock. In ``test_mode`` the
 synchronizers are bypassed and the reset ports drive their domains directly.
 
 Stream ports
 ------------
 
-Every stream port is an AXI4-Stream interface of 32 bytes with these signals, named
+Each stream port is an AXI4-Stream interface of 32 bytes with these signals, named
 ``<prefix>tdata`` and so on.
 
-==========  ======  ================================================
+==========  ======  =========================================
 Signal      Width   Meaning
-==========  ======  ================================================
-``tdata``   256     data; byte *i* of the beat is ``tdata[8i+7:8i]``
-``tkeep``   32      byte enables; bit *i* qualifies byte *i*
+==========  ======  =========================================
+``tdata``   256     data, byte *i* in ``tdata[8i+7:8i]``
+``tkeep``   32      byte enables, bit *i* for byte *i*
 ``tlast``   1       last beat of a frame
 ``tuser``   varies  frame markers and per-frame fields, below
 ``tvalid``  1       beat valid, from the sender
 ``tready``  1       beat accepted, from the receiver
-==========  ======  ================================================
+==========  ======  =========================================
 
 ==============  ===  ===========  ===============================================
 Prefix          Dir  tuser width  Budget outside the block, of the 711.1-ps cycle
@@ -53,11 +53,11 @@ Prefix          Dir  tuser width  Budget outside the block, of the 711.1-ps cycl
 ``tm_pw_out_``  out  42           355 ps
 ==============  ===  ===========  ===============================================
 
-Every stream signal is timed to the ``clk`` edge. The budget is the part of the cycle that the logic
+Each stream signal is timed to the ``clk`` edge. The budget is the part of the cycle that the logic
 outside the block takes, measured from the mean clock arrival at the block's port registers. An input
 may arrive up to that budget after the edge and must hold until the edge itself (minimum delay 0). An
-output is valid that budget before the next edge. Every input goes straight to a register of its skid
-buffer. Every output signal comes from a register, and each input ``tready`` from two registers
+output is valid that budget before the next edge. Each input goes straight to a register of its skid
+buffer. Each output signal comes from a register, and each input ``tready`` from two registers
 through one AND gate, as described under Flow control.
 
 Stream rules
@@ -69,14 +69,13 @@ rule. The other signals of an output are defined only while its ``tvalid`` is 1,
 may be unknown until the first frame.
 
 Byte 0 of a frame is ``tdata[7:0]`` of its first beat, and the bytes follow in order of the lanes and
-then of the beats. ``tkeep`` is all ones on every beat but the last. On the last beat it is contiguous
+then of the beats. ``tkeep`` is all ones on each beat but the last. On the last beat it is contiguous
 from bit 0, so a last beat of *k* bytes has ``tkeep`` = 2\ :sup:`k` - 1. Frames carry no preamble and
 no FCS on any port, because the MACs outside the block handle the FCS.
 
 ``tuser[0]`` is 1 on the first beat of each frame and 0 on the others. ``tuser[1]`` marks an errored
 frame and is meaningful on the last beat only, on inputs and outputs alike. The fields above bit 1 are
-read on the first beat of an input. Each output repeats them on every beat of a frame, so they are
-constant over a frame.
+read on the first beat of an input. Each output repeats them on all beats of a frame.
 
 ================  =======  =========================================
 Port              Bits     Field (first beat)
@@ -90,17 +89,17 @@ Port              Bits     Field (first beat)
 Both traffic-manager outputs carry the forwarding descriptor in ``tuser[41:2]``. A port number written
 {is_pw, number} is 11 bits, with bit 10 set for a pseudowire and clear for an access circuit.
 
-=======  =============  ====================================================================
+=======  =============  ==================================================================
 Bits     Field          Value
-=======  =============  ====================================================================
+=======  =============  ==================================================================
 [2]      flood          1 for a flood through the traffic manager, 0 for known unicast
-[13:3]   destination    unicast: the destination {is_pw, number}; flood: the destination
-                        lookup's entry on a hit, else 0, to be ignored
+[13:3]   destination    the unicast destination {is_pw, number}, or on a flood the
+                        destination lookup's entry on a hit, else 0, to be ignored
 [21:14]  instance       VPLS instance of the frame
-[29:22]  flood list     flood list of the instance, on every frame
-[30]     split horizon  1 on every frame of ``tm_pw_out``, 0 on every frame of ``tm_ac_out``
+[29:22]  flood list     flood list of the instance, on each frame
+[30]     split horizon  1 on each frame of ``tm_pw_out``, 0 on each frame of ``tm_ac_out``
 [41:31]  source         {is_pw, number} of arrival: {0, access circuit} or {1, pseudowire}
-=======  =============  ====================================================================
+=======  =============  ==================================================================
 
 What each output carries
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,26 +114,26 @@ between them.
 An input frame marked errored leaves with ``tuser[1]`` set on its last beat where it passes through the
 block. It is dropped and counted instead where it is held whole, which is a frame buffered or held for
 reordering and a ``tm_in`` frame of one beat. An errored pseudowire frame that closely follows buffered
-frames may take either way, and both outcomes are correct. Its source address is never learned, and the error does
-not change the forwarding decision.
+frames may take either way, and both outcomes are correct. The source address of an errored frame is
+never learned, and the error does not change the forwarding decision.
 
 Frame filter and input discard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each input has a frame filter behind its skid buffer. A beat with ``tuser[0]`` = 1 always starts a new
 frame. The filter decides each frame on its first beat.
-With ``forward_enable`` at 1 it passes the whole frame, and at 0 it drops every beat up to and including
+With ``forward_enable`` at 1 it passes the whole frame, and at 0 it drops each beat up to and including
 ``tlast`` and counts the frame once (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
-``EV_TM_DISABLED_DROP``). A frame already started keeps its decision. Every frame whose first beat is
+``EV_TM_DISABLED_DROP``). A frame already started keeps its decision. Each frame whose first beat is
 offered after the ``apb_pready`` of a ``CTRL`` write sees the new value. A first beat that waits at the
 filter because its unit is not ready keeps the decision it was first offered with.
 
 After ``rst_n``, and after every ``tlast``, each filter discards beats until one with ``tuser[0]`` = 1,
-which starts the next frame. Discarded beats are accepted at full rate and are not counted, and so are the beats of a frame
-dropped with ``forward_enable`` at 0, which counts once as a frame. A source that was not
-reset can therefore continue in mid-frame without harm. A frame that a source leaves without ``tlast``
-has already been passed beat by beat, so sources must end their frames, and only the block's own reset
-makes it skip the rest of a frame.
+which starts the next frame. Discarded beats are accepted at full rate and are not counted, and so are
+the beats of a frame dropped with ``forward_enable`` at 0, which counts once as a frame. A source that
+was not reset can therefore continue in mid-frame without harm. A frame that a source leaves without
+``tlast`` has already been passed beat by beat, so sources must end their frames, and only the block's
+own reset makes it skip the rest of a frame.
 
 Flow control
 ~~~~~~~~~~~~
@@ -148,7 +147,7 @@ skid buffer frees.
 
 ``net_in_tready`` also falls for the network receive path's own reasons, given under Network receive.
 An output whose ``tready`` is held low stalls its own path back to that path's input. ``tm_ac_out`` and
-``tm_pw_out`` share the resolver and the MAC table, so a long stall of one can slow the other.
+``tm_pw_out`` share the resolver and the MAC table, and a long stall of one can slow the other.
 
 Network receive
 ---------------
@@ -187,9 +186,9 @@ keeps the error bit of its last beat. Errored frames are parsed and passed like 
 Receive context (table 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====  ============  =======================================================================
+=====  ============  ===============================================================
 Bits   Field         Meaning
-=====  ============  =======================================================================
+=====  ============  ===============================================================
 15:0   expected      next expected sequence number, 1 to 65535 (0 acts as 65535)
 18:16  stale run     clean stale frames seen in a row, 0 to 7
 31:19  zero          written as 0, read as written
@@ -198,8 +197,9 @@ Bits   Field         Meaning
 41     sequencing    sequence checking and reordering enabled
 42     control_word  a 4-byte control word follows the bottom label
 62:43  zero          written as 0
-63     valid         the pseudowire is configured; frames of one that is not are label drops
-=====  ============  =======================================================================
+63     valid         the pseudowire is configured, and frames of one that is not are
+                     label drops
+=====  ============  ===============================================================
 
 Bits 63:32 are the configuration fields and bits 31:0 the sequence field. While the pseudowire holds a
 reorder context, a read shows the context's live expected number and stale run in bits 31:0. A sequence
@@ -223,7 +223,7 @@ Rate and latency
 
 In-order frames of 82 bytes (inner frames of 60 bytes with a control word) are taken at about 5.2 cycles
 a frame, 222 Gb/s counted with 20 bytes of preamble and gap, and longer frames at close to one beat a
-cycle. ``net_in_tready`` falls for one cycle after a frame of one beat, because every frame takes at
+cycle. ``net_in_tready`` falls for one cycle after a frame of one beat, because each frame takes at
 least two cycles. It also falls in these cases.
 
 * The buffer's writer meets a bank read twice while its wait buffer is full.
@@ -240,7 +240,7 @@ Network transmit
 
 The encap is cut-through. It sends the frames of ``tm_in`` in their order, prepends the outer header of
 each frame's pseudowire, and never changes a frame byte. The header is the first *L* bytes of a
-template, then the pseudowire label and, when enabled, the control word. Every output byte follows from
+template, then the pseudowire label and, when enabled, the control word. Each output byte follows from
 the transmit context, the template, the frame length *F* in ``tm_in_tuser[25:12]`` and the frame's own
 bytes.
 
@@ -250,7 +250,7 @@ Transmit context (table 1)
 =====  ========  ==========================================================================
 Bits   Field     Meaning
 =====  ========  ==========================================================================
-63     valid     0 drops every frame of the pseudowire
+63     valid     0 drops each frame of the pseudowire
 62     cw        a control word follows the pseudowire label
 61     seq       sequencing, only with cw = 1
 60     udp       0 for MPLS over Ethernet, 1 for MPLS in UDP over IPv4
@@ -265,7 +265,7 @@ Bits   Field     Meaning
 =====  ========  ==========================================================================
 
 Bits 63:16 are the configuration fields and bits 15:0 the sequence field. A read returns the newest
-value, including every update by a frame accepted before the request was taken. The context memories
+value, including each update by a frame accepted before the request was taken. The context memories
 are not cleared by reset and are undefined after power-up, so software must write the context of every
 pseudowire before a frame names it.
 
@@ -316,7 +316,7 @@ complement of the one's complement sum of the ten 16-bit words {byte *o* + 2\ *k
 (*k* = 0 to 9) of the template, with word 1 replaced by *T* and word 5 by 0. It is 0x0000 only when all
 ten words are 0.
 
-The output frame has *H* bytes more than the input, so it can take two beats more. Its error bit
+The output frame has *H* bytes more than the input and can take two beats more. Its error bit
 is the input's, on the last beat.
 
 Sequence numbers
@@ -382,12 +382,12 @@ entry and F the flood-member word of I's flood list.
 6. A flood from a pseudowire with F[31:0] = 0, or a flood from an access circuit with F = 0, is dropped,
    because it would reach no one.
 
-A dropped frame leaves nothing at the outputs, and every beat of it is accepted. Drops by these rules
+A dropped frame leaves nothing at the outputs, and each beat of it is accepted. Drops by these rules
 are not counted. Each forwarded frame is counted once by ``EV_RESOLVER_UNICAST`` or
 ``EV_RESOLVER_FLOOD``.
 
 Without contention ``tm_ac_out_tvalid`` rises 11 cycles after the edge at which ``acc_in`` took the
-first beat, so the earliest ``tm_ac_out`` transfer is at the twelfth edge. Contention with the other
+first beat, and the earliest ``tm_ac_out`` transfer is at the twelfth edge. Contention with the other
 stream adds up to 2 cycles. Each receive path holds up to 12 beats and 4 frames between its input and
 its output. The lookup slots serve one frame every 2 cycles in all, so with 64-byte frames back to back
 on both inputs each side gets one frame every 4 cycles, about 315 Gb/s of line rate. At 200 Gb/s a side
@@ -428,7 +428,7 @@ miss, four static ways                 none                                     
 A learned entry has its reserved bits and its static bit at 0.
 
 With ``AGE_PERIOD`` = *P* above 0, an ageing step is due every *P* cycles. A step that is due but not yet
-served is not counted twice, so ageing slows down under load. A step handles one entry, at the index
+served is not counted twice, and ageing slows down under load. A step handles one entry, at the index
 given by a 13-bit pointer that starts at 0 after reset, runs through the rows of way 0 first, and wraps
 after 8,191. An entry that is invalid or static is left alone. A valid entry with age below 3 is written
 back with its age plus 1, and one with age 3 is written with valid at 0 and its other bits kept
@@ -454,9 +454,9 @@ Port             Width  Dir  Description
 
 The slave is timed to the ``pclk`` edge with 4 ns of the 10-ns cycle outside the block in each direction.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers. There is no ``PPROT`` and no
-``PSTRB``, so every write writes a whole word.
+``PSTRB``, and each write writes a whole word.
 
-Every access is handed to ``clk``. The slave samples the setup phase at a ``pclk`` edge E0 and raises
+Each access is handed to ``clk``. The slave samples the setup phase at a ``pclk`` edge E0 and raises
 its request with the address, direction and data held. The ``clk`` side accepts the request at the third
 ``clk`` edge after E0 and performs it at the fourth, well before E1, and raises its acknowledge. The
 acknowledge passes two ``pclk`` flops (E1, E2), ``apb_pready`` is set at E3 and is sampled by the master
@@ -493,7 +493,7 @@ read of ``TABLE_CMD``                                             yes           
 Registers
 ---------
 
-Every register is 32 bits wide and sits in ``clk``. Bits not listed read 0 and ignore writes. Every
+Each register is 32 bits wide and sits in ``clk``. Bits not listed read 0 and ignore writes. Every
 register is reset by ``rst_n`` only and kept through ``presetn``. A write takes effect at the ``clk``
 edge after the ``clk`` side accepts it, before ``apb_pready``.
 
@@ -529,7 +529,7 @@ and ``TABLE_DATA0`` to ``TABLE_DATA3`` and then ``TABLE_CMD`` with bit 8 set. To
 ``TABLE_INDEX`` and then ``TABLE_CMD`` with bit 8 clear, after which ``TABLE_DATA0`` to ``TABLE_DATA3``
 hold the entry. A read command loads all four words, with 0 above the entry's width, and a write command
 leaves them unchanged. The write of ``TABLE_CMD`` completes only when the table's owner has served the
-operation, so the next access sees its result. A write replaces the whole entry, except for the context
+operation. The next access sees its result. A write replaces the whole entry, except for the context
 tables below.
 
 =====  ================  =======================================  ====  =======================
@@ -590,9 +590,9 @@ Instance (table 4)
 =====  ========================  ===============================================================
 Bits   Field                     Meaning
 =====  ========================  ===============================================================
-0      valid                     0 drops every frame of the instance
+0      valid                     0 drops each frame of the instance
 1      learn enable              the instance learns from traffic
-2      point to point            every frame goes to a fixed destination, without learning
+2      point to point            each frame goes to a fixed destination, without learning
 10:3   flood list                descriptor bits 29:22 and the flood-member index
 33:11  reserved                  stored, no effect
 44:34  access-side destination   {is_pw, number} for frames from access circuits, point to point
@@ -655,28 +655,28 @@ Reset of ``clk`` alone
 
 The ``clk`` edges are numbered from A0, the first edge that samples ``rst_n`` low.
 
-====  ====================================================================================
+====  ===================================================================================
 Edge  What happens
-====  ====================================================================================
-A0    the first synchronizer stage samples 0; input beats can still be taken
-A1    ``rst_sync_n`` falls; input beats can still be taken at this edge, and every input
+====  ===================================================================================
+A0    the first synchronizer stage samples 0, and input beats can still be taken
+A1    ``rst_sync_n`` falls, input beats can still be taken at this edge, and each input
       ``tready`` is low right after it
-A2    every ``clk`` register resets; no input beat is taken from here on, and every output
-      ``tvalid`` is low; an output beat offered before A2 may still be taken at A2
-====  ====================================================================================
+A2    every ``clk`` register resets, no input beat is taken from here on, and each output
+      ``tvalid`` is low. An output beat offered before A2 may still be taken at A2.
+====  ===================================================================================
 
 Input beats taken at A0 and A1 belong to frames that the reset drops. Frames in flight and frames in the
-reorder buffer are dropped without a count, and an output frame cut by the reset is never ended. The next beat on that output has ``tuser[0]`` = 1, which
-tells the receiver to discard the fragment. Every register returns to its reset value, so
-``forward_enable`` and ``learn_enable`` are 0 and every counter is 0. Every reorder context is freed,
-and the live expected number and stale run of a pseudowire that held one are lost. Its receive context
-still holds the values from when the context was taken, so it resynchronizes through the stale run, a
-frame beyond the window or a sequence command.
+reorder buffer are dropped without a count, and an output frame cut by the reset is never ended. The next
+beat on that output has ``tuser[0]`` = 1, which tells the receiver to discard the fragment. Each register
+returns to its reset value, so ``forward_enable`` and ``learn_enable`` are 0 and each counter is 0. Every
+reorder context is freed, and the live expected number and stale run of a pseudowire that held one are
+lost. Its receive context still holds the values from when the context was taken, so it resynchronizes
+through the stale run, a frame beyond the window or a sequence command.
 
 The ``clk`` edges of the release are numbered from R0, the first edge that samples ``rst_n`` high.
-``rst_sync_n`` rises at R1, and the registers leave reset at R2. The MAC table then writes every row of
+``rst_sync_n`` rises at R1, and the registers leave reset at R2. The MAC table then writes each row of
 its eight macros to 0 in 2,048 cycles and raises its sweep-done level. With sweep-done rising right
-after edge S, every input ``tready`` and ``block_ready`` are high after edge S + 1, and the first input
+after edge S, each input ``tready`` and ``block_ready`` are high after edge S + 1, and the first input
 beat can be taken at edge S + 2. Each input then discards beats until a first beat.
 
 The MAC table is empty after the sweep, static entries included. The receive and transmit contexts,
@@ -697,7 +697,7 @@ then until the busy and acknowledge levels of the ``clk`` side both read low. An
 time is held with ``apb_pready`` low and then handed over normally, and so is an access whose access
 phase was in progress when ``presetn`` fell and that the master keeps offering. With ``clk`` idle and
 ``presetn`` rising just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed
-over at Q + 5 and ``apb_pready`` is sampled at Q + 9, so it takes 9 ``pclk`` cycles.
+over at Q + 5 and ``apb_pready`` is sampled at Q + 9, 9 ``pclk`` cycles in all.
 
 Both resets
 ~~~~~~~~~~~
@@ -741,13 +741,13 @@ bank read again, ``net_in_tready`` falls. No data is lost and the release order 
 APB write of a context during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of a receive or transmit context is served in a free slot of the context pipeline, under the
-same compare as the frames, and a frame always sees one whole context word. A frame accepted after the
-write completes uses the new configuration, and a frame accepted before the request was taken uses the
-old one. For a frame in between either is correct. A buffered frame keeps the instance and learn bits
-of its own decision, even when it leaves after a configuration write. A write without the sequence command replaces only
-the configuration fields and a frame's update replaces only the sequence field, so neither is lost, in
-either order, and the sequence continues across the write. The sequence command writes only the
+A write of a receive or transmit context is served in a free slot of the context pipeline, under the same
+compare as the frames, and a frame always sees one whole context word. A frame accepted after the write
+completes uses the new configuration, and a frame accepted before the request was taken uses the old one.
+For a frame in between either is correct. A buffered frame keeps the instance and learn bits of its own
+decision, even when it leaves after a configuration write. A write without the sequence command replaces
+only the configuration fields and a frame's update replaces only the sequence field, so neither is lost,
+in either order, and the sequence continues across the write. The sequence command writes only the
 sequence field, and the next sequenced frame accepted after it uses its successor.
 
 APB write of another table during traffic
@@ -783,7 +783,7 @@ buffered frame longer than 16,384 bytes is cut where the buffer runs out and dro
 All reorder contexts busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An in-window frame of a pseudowire that holds no context, when every context is taken, is forwarded at
+An in-window frame of a pseudowire that holds no context, when all contexts are taken, is forwarded at
 once, and the expected number of its pseudowire becomes its number plus 1 (``EV_REORDER_NO_CONTEXT``). A
 frame of the gap that arrives later is stale and is dropped.
 
@@ -797,7 +797,7 @@ frame follows them, the expected number becomes its number plus 1 and the stale 
 pseudowire is unchanged. A stale frame that ends clean after seven clean stale frames in a row
 resynchronizes the pseudowire to its number plus 1 in the same way, and is itself dropped. An errored
 stale frame never counts in the run and does not end it. The run ends only at the clean last beat of a
-frame passed or buffered, so duplicates and held frames leave it as it is.
+frame passed or buffered. Duplicates and held frames leave it as it is.
 
 Sequence command with a reorder context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,12 +823,12 @@ cycle and is not handed over.
 
 When ``block_ready`` falls in ``pclk``, the slave ends an access that it had handed over with
 ``apb_pslverr`` and drops its request. The bus never hangs. A write may have taken effect before the
-reset, and the reset then returns the register to its reset value anyway. The ``clk`` side also refuses
-a request that rises while its own ``block_ready`` is low. Such a request is never performed nor
+reset, and the reset then returns the register to its reset value anyway. The ``clk`` side also refuses a
+request that rises while its own ``block_ready`` is low. Such a request is never performed nor
 acknowledged, and the slave ends it with ``apb_pslverr`` once ``block_ready`` reads low in ``pclk``, so a
-request raised on a stale ready level around a reset never takes effect during the sweep. After its reset the ``clk``
-side waits until the request reads low, and a request counts only on its rising edge, so the abandoned
-access never runs again.
+request raised on a stale ready level around a reset never takes effect during the sweep. After its reset
+the ``clk`` side waits until the request reads low, and a request counts only on its rising edge, so the
+abandoned access never runs again.
 
 ``presetn`` during an access already handed over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -841,7 +841,7 @@ acknowledge of the old access can never complete a new one.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame whose first beat leaves its skid buffer in the cycle of the write or the next keeps the old
-``forward_enable``. Every frame whose first beat is offered after ``apb_pready`` of the write sees the
+``forward_enable``. Each frame whose first beat is offered after ``apb_pready`` of the write sees the
 new value. No frame is cut.
 
 A counter read and its event
@@ -853,7 +853,7 @@ may or may not be included, and the order is free.
 An access in the first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A stream beat offered in the first cycle after ``rst_n`` rises is taken only after the sweep, at edge
-S + 2 of Reset of ``clk`` alone. An APB access in the first cycle after ``rst_n`` rises ends with ``apb_pslverr``
-until ``block_ready`` reads high in ``pclk``. An APB access in the first ``pclk`` cycle after
-``presetn`` rises is held and completes as given under Reset of ``pclk`` alone.
+A stream beat offered in the first cycle after ``rst_n`` rises is taken only after the sweep, at edge S +
+2 of Reset of ``clk`` alone. An APB access in the first cycle after ``rst_n`` rises ends with
+``apb_pslverr`` until ``block_ready`` reads high in ``pclk``. An APB access in the first ``pclk`` cycle
+after ``presetn`` rises is held and completes as given under Reset of ``pclk`` alone.

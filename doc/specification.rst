@@ -1,17 +1,17 @@
 Goldeneye-PWE specification
 ===========================
 
-Goldeneye-PWE is the Ethernet pseudowire and VPLS engine of a chip that carries eight of them. Each engine
-carries 200 Gb/s in each direction between the access circuits, the network and the traffic manager. On the
-network side it removes the pseudowire header, puts the frames of each pseudowire back in order and
-forwards them. On the access side it forwards by MAC address within a VPLS instance and floods unknown
-destinations through the traffic manager. Frames that the traffic manager sends to a pseudowire get their
-outer header, labels and control word here.
+Goldeneye-PWE is the Ethernet pseudowire and VPLS engine of a chip that carries eight of them. Each
+engine carries 200 Gb/s in each direction between the access circuits, the network and the traffic
+manager. On the network side it removes the pseudowire header, puts the frames of each pseudowire back in
+order and forwards them. On the access side it forwards by MAC address within a VPLS instance and floods
+unknown destinations through the traffic manager. Frames that the traffic manager sends to a pseudowire
+get their outer header, labels and control word here.
 
 The block is one flat level of about 86,000 cells and 42 SRAM macros on ASAP7. It closes at 1.40625 GHz
-(711.1 ps) at the SS corner (0.63 V, 100 C). This release moves the reorder buffer from eight macros of 256
-words by 256 bits, which the current memory release withdraws, onto sixteen 256x128 macros with the same 64 KB.
-The other memories keep their shapes.
+(711.1 ps) at the SS corner (0.63 V, 100 C). This release moves the reorder buffer from eight macros of
+256 words by 256 bits, which the current memory release withdraws, onto sixteen 256x128 macros with the
+same 64 KB. The other memories keep their shapes.
 
 Names
 -----
@@ -35,15 +35,15 @@ Clocks and resets
 -----------------
 
 ``clk`` runs the whole data path, the tables and the register file. ``pclk`` runs only the APB slave,
-which hands every access to ``clk`` through a four-phase request and acknowledge. The two clocks have no
+which hands each access to ``clk`` through a four-phase request and acknowledge. The two clocks have no
 phase relation.
 
 Each reset passes through its own synchronizer (``pwe_reset_sync``), two flops in its own domain with no
-asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset
-falls at the second rising edge of its clock after the port falls, and rises at the second edge after
-the port rises. It is the only reset that any register, clock-gate enable, ``tready`` gate or SRAM
-write enable sees. Every register has a synchronous reset. In ``test_mode`` both synchronizers are bypassed, so the reset ports drive their
-domains directly during scan.
+asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset falls
+at the second rising edge of its clock after the port falls, and rises at the second edge after the port
+rises. It is the only reset that any register, clock-gate enable, ``tready`` gate or SRAM write enable
+sees. Each register has a synchronous reset. In ``test_mode`` both synchronizers are bypassed and the
+reset ports drive their domains directly during scan.
 
 A reset port must stay low for at least two cycles of its clock. ``rst_n`` alone resets the data path,
 the register file and the counters, and sweeps the MAC table. ``presetn`` alone resets only the APB
@@ -53,9 +53,9 @@ Ports
 -----
 
 Six AXI4-Stream ports of 256 bits carry 32 bytes a cycle, and a 32-bit APB4 slave carries configuration,
-table access and counters. Every stream input goes straight to a register at the block edge, every output
-comes straight from a register, and every input ``tready`` comes from registers of a two-entry skid
-buffer (``pwe_skid``) through one AND gate, so no combinational path crosses the block.
+table access and counters. Each stream input goes straight to a register at the block edge, each output
+comes straight from a register, and each input ``tready`` comes from registers of a two-entry skid
+buffer (``pwe_skid``) through one AND gate. No combinational path crosses the block.
 
 ==============  ====  =====================================================  ======================  ======
 Port prefix     Dir   Carries                                                Edge                    Budget
@@ -90,7 +90,7 @@ Network transmit  ``pwe_encap``           adds the outer header, label and contr
                                           sequence number
 Control           ``pwe_apb``,            APB slave in ``pclk``, registers, counters and indirect
                   ``pwe_registers``       table access in ``clk``
-Wrappers          ``pwe_sram_<shape>``,   every macro, clock gate, synchronizer and port buffer is
+Wrappers          ``pwe_sram_<shape>``,   each macro, clock gate, synchronizer and port buffer is
                   ``pwe_clock_gate``,     instantiated only through these
                   ``pwe_sync``,
                   ``pwe_reset_sync``,
@@ -119,14 +119,14 @@ The block has three paths.
 3. ``tm_in`` to ``pwe_encap`` and ``net_out``. The traffic manager names the pseudowire and the frame
    length on the first beat.
 
-A frame filter behind each input skid buffer drops every beat after a reset, and after every last beat,
-until a first-beat bit, so the units see whole frames only. With ``forward_enable`` at 0 the filter drops whole frames, decided on
-the first beat, and counts them (``EV_ACC_DISABLED_DROP``, ``EV_NET_DISABLED_DROP``,
-``EV_TM_DISABLED_DROP``). The units never look at ``forward_enable``.
+A frame filter behind each input skid buffer drops each beat after a reset, and after every last beat,
+until a first-beat bit. The units therefore see whole frames only. With ``forward_enable`` at 0 the
+filter drops whole frames, decided on the first beat, and counts them (``EV_ACC_DISABLED_DROP``,
+``EV_NET_DISABLED_DROP``, ``EV_TM_DISABLED_DROP``). The units never look at ``forward_enable``.
 
 The resolver serves both receive paths. Both MAC addresses are in the first beat, but the descriptor
-rides on the first beat too, so the resolver holds each frame (about 12 beats a stream) while its two
-lookups and the instance and flood-member reads complete.
+rides on the first beat too. The resolver therefore holds each frame (about 12 beats a stream) while its
+two lookups and the instance and flood-member reads complete.
 
 An errored input frame (``tuser[1]`` on its last beat) leaves with its error bit set and is never
 learned from. Where the frame is still whole inside the block, in the reorder buffer or as a one-beat
@@ -144,7 +144,7 @@ sequenced. The header, with the control word, is removed by a byte rotator, whic
 256 bits, and the frame leaves with byte 0 the inner destination MAC address. The parse rules and the
 receive context format are given in Goldeneye-PWE interface, section Network receive.
 
-Every frame is counted once by the decap, as passed or as dropped for its header, its label or its
+Each frame is counted once by the decap, as passed or as dropped for its header, its label or its
 control word. An errored frame is parsed and passed like a clean one.
 
 Sequence numbers and reordering
@@ -164,7 +164,7 @@ context holds the live expected number and stale run, the state of its 64 slots 
 its slot pointers give the head chunk of the frame in each slot.
 
 The reorder buffer holds 64 KB as 256 chunks of 256 bytes. A chunk is 8 words of 32 bytes, and word
-*i* of chunk *c* lies in bank (*c* + *i*) mod 8, so the words of a frame fall in consecutive banks. The
+*i* of chunk *c* lies in bank (*c* + *i*) mod 8, which puts the words of a frame in consecutive banks. The
 chunk links give each chunk its successor, the byte count of its last word and the error bit of the
 frame. A chunk is always owned by exactly one of the free list, the frame being written, a frame held
 for resynchronization, a frame waiting in a slot or the frame being released.
@@ -196,7 +196,7 @@ These settled rules complete the table.
 * Buffered frames leave in sequence order as soon as the frame numbered expected is present and
   completely received, and expected advances by one for each. A buffered frame that ended errored is
   dropped at release and counted, and expected still advances past it.
-* An in-window frame of a pseudowire without a context, when every context is taken, is forwarded at
+* An in-window frame of a pseudowire without a context, when all contexts are taken, is forwarded at
   once and expected is set to *s* + 1. A late frame of the gap is then stale.
 * A frame beyond the window is held in the buffer until its last beat. If that beat is clean, every
   buffered frame of the pseudowire is released in order with its gaps skipped, the held frame follows,
@@ -225,11 +225,11 @@ These settled rules complete the table.
   left the buffer, so an errored frame that closely follows buffered frames may leave with its error bit
   or be dropped. Both outcomes are correct.
 
-Frames of one pseudowire leave in sequence order, and expected advances when a release is decided.
-Frames of different pseudowires leave in the order of their decisions, cut-through frames at arrival and buffered frames at release, and a frame is never
-interleaved with another. The reset value of ``reorder_timeout``, 256 ticks, is 16,384 cycles or
-11.65 us, while 200 Gb/s fills the 64 KB buffer in 2.6 us, so under load a gap is usually skipped because
-the buffer fills before it times out.
+Frames of one pseudowire leave in sequence order, and expected advances when a release is decided. Frames
+of different pseudowires leave in the order of their decisions, cut-through frames at arrival and
+buffered frames at release, and a frame is never interleaved with another. The reset value of
+``reorder_timeout``, 256 ticks, is 16,384 cycles or 11.65 us, while 200 Gb/s fills the 64 KB buffer in
+2.6 us. Under load a gap is therefore usually skipped because the buffer fills before it times out.
 
 After ``rst_n`` every context is free and the buffered frames are gone. The live expected number and
 stale run of a context are lost, and its receive context still holds the values from when the context was
@@ -244,7 +244,7 @@ described in Reorder protocol models. The message model follows frames, reorder 
 and chunks one decision at a time, at a size with one context and at a size with two. The pipeline model
 follows one read-modify-write memory and three buffer banks one clock edge at a time.
 
-The message model checks that every chunk has exactly one owner, that a released frame's chunks hold
+The message model checks that each chunk has exactly one owner, that a released frame's chunks hold
 the pseudowire, number and chunk index written, that the numbers released by a pseudowire advance by 1
 to the half, that a pseudowire holds at most one context, that a frame waiting for buffer space never
 depends on a gap timer, and that some rule is always enabled. The pipeline model checks that each merge
@@ -263,7 +263,7 @@ The models leave out the reader's timing and the output merge, the gap timer's v
 the reservation, ``rst_n``, configuration writes, sequence commands with a value other than 1, and the
 order of contexts taken more than 65,536 ticks apart. The pipeline model uses one memory of 2 words of 2
 fields to stand for the slot pointers, chunk links and receive contexts. It does not check that the reader
-addresses a word no sooner than 4 cycles after its write, when every word of a frame is in its bank.
+addresses a word no sooner than 4 cycles after its write, when each word of a frame is in its bank.
 
 Every rule below was found missing by the checker on a model without it, and is part of the rules
 above. Each counterexample is run as a directed test, described in Reorder protocol models, section
@@ -330,7 +330,7 @@ Ageing takes one entry a step, one step every ``age_period`` cycles, and walks a
 turn. An entry that is not refreshed is removed between 3 and 4 full walks after it was last written.
 The 16-bit period gives at most about 1.5 s.
 
-After ``rst_n`` the MAC table writes every row of its eight macros to 0, one row a cycle for 2,048
+After ``rst_n`` the MAC table writes each row of its eight macros to 0, one row a cycle for 2,048
 cycles, and then raises its sweep-done level. Static entries are lost with the others. The ports accept
 no transfer until the sweep is done.
 
@@ -341,7 +341,7 @@ The resolver takes both receive streams into the lookup slots and builds the des
 destination lookup, the instance table and the source. A destination found in the table is forwarded as
 known unicast to that access circuit or pseudowire. Broadcast, multicast and unknown destinations are
 flooded through the traffic manager with the instance's flood list. A point-to-point instance sends every
-frame to the fixed destination of its side. A frame from a pseudowire is marked split horizon, so the
+frame to the fixed destination of its side. A frame from a pseudowire is marked split horizon, and the
 traffic manager floods it to access circuits only, and a known unicast to a pseudowire from a
 pseudowire becomes such a flood. The flood-member word is read only to drop a flood that would reach no
 one. Frames from access circuits leave on ``tm_ac_out`` and frames from pseudowires on ``tm_pw_out``, in
@@ -360,17 +360,17 @@ the IPv4 total length and checksum and the UDP length from the frame length, add
 and the control word, and shifts the frame behind them. The output bytes are given in Goldeneye-PWE
 interface, section Network transmit.
 
-The template length is 14 bytes plus a whole number of words of 4 bytes, so every shift of the frame is
-a multiple of 4 bytes plus 2, and the byte shifter needs one 8-way step. The header is computed from the
-frame length in ``tuser``, and the frame itself is never trimmed or padded to that length.
+The template length is 14 bytes plus a whole number of words of 4 bytes. Each shift of the frame is
+therefore a multiple of 4 bytes plus 2, and the byte shifter needs one 8-way step. The header is computed
+from the frame length in ``tuser``, and the frame itself is never trimmed or padded to that length.
 
 Templates are read at most once every three cycles. A frame that leaves in three beats or more keeps the
-output busy while the next template is read, so every frame of 60 bytes or more is carried at 200 Gb/s.
+output busy while the next template is read, so each frame of 60 bytes or more is carried at 200 Gb/s.
 
-The sequence number is a one-cycle loop when frames of one pseudowire follow each other. Every frame in
+The sequence number is a one-cycle loop when frames of one pseudowire follow each other. Each frame in
 flight is compared on its pseudowire number one stage ahead, so the loop holds only a select and a
 16-bit increment, and the orders A, A and A, B, A on one pseudowire both get consecutive numbers. The
-context holds the last number sent, so a context written with 0 starts at 1.
+context holds the last number sent, and a context written with 0 starts at 1.
 
 Control plane
 -------------
@@ -379,7 +379,7 @@ Control plane
 with the address, direction and data held stable, and completes the APB transfer when the acknowledge
 level returns. Four levels cross, the request into ``clk`` and the acknowledge, ready and busy levels
 into ``pclk``, each through a two-flop synchronizer (``pwe_sync``) without reset. The address and data
-words are stable while the request is high, so they cross without synchronizers under a one-cycle bound.
+words are stable while the request is high and cross without synchronizers under a one-cycle bound.
 
 The handshake is built to survive a reset of either side alone.
 
@@ -392,13 +392,13 @@ The handshake is built to survive a reset of either side alone.
   that access with PSLVERR and drops its request, so the bus never hangs.
 
 ``pwe_registers`` holds the configuration (``cfg_t``), the indirect table access and an event counter
-for each ``EV_*`` bit. Every unit drives one-cycle pulses on its own event bits, and the top ORs them.
+for each ``EV_*`` bit. Each unit drives one-cycle pulses on its own event bits, and the top ORs them.
 
-The configuration reaches every unit as ``cfg``. The ``block_ready`` level is high when
-``rst_sync_n`` is high and the MAC table's sweep is done. It gates every input ``tready``, and the APB
+The configuration reaches each unit as ``cfg``. The ``block_ready`` level is high when
+``rst_sync_n`` is high and the MAC table's sweep is done. It gates each input ``tready``, and the APB
 side sees it through a synchronizer as the ready level.
 
-An indirect table access drives one ``tbl_req_t`` to every unit that owns a table and holds it until
+An indirect table access drives one ``tbl_req_t`` to each unit that owns a table and holds it until
 the owner answers with a one-cycle ``tbl_ack`` and its read data. An owner ignores the table numbers it
 does not own, drives zero on its read data outside the acknowledge cycle, and serves the request in a
 free slot of its own pipeline under the same address compare as the traffic updates.
@@ -433,12 +433,12 @@ keeps the 4 cycles planned for the withdrawn macro. Twice as many macros now fee
 each column of the buffer is two macros tall. A set-up script builds the memory list from the installed
 kit without the withdrawn shape, and the build stops on any reference to it.
 
-The slot-pointer, chunk-link and both context memories have no write mask, so every update is a
-read-modify-write. Each of them has a write-back register with an address compare against every update
-in flight, so a read of a word still being written gets the pending data.
+The slot-pointer, chunk-link and both context memories have no write mask, and each update is a
+read-modify-write. Each of them has a write-back register with an address compare against each update
+in flight. A read of a word still being written gets the pending data.
 
-Every macro has a one-cycle read. Its read data is undefined after a cycle without a read and after a
-write, so each reader registers what it needs.
+Each macro has a one-cycle read. Its read data is undefined after a cycle without a read and after a
+write, and each reader registers what it needs.
 
 Budgets
 -------
@@ -448,7 +448,7 @@ Frame rate
 
 The shortest Ethernet frame is 64 bytes, or 84 bytes on the line with preamble and gap. At 200 Gb/s
 it arrives every 84 x 8 / 200 = 3.36 ns, which is 297.6 Mframe/s in each direction. On the ports a
-frame has no FCS, so this frame is 60 bytes long there.
+frame has no FCS, and this frame is 60 bytes long there.
 
 Lookup slots
 ~~~~~~~~~~~~
@@ -482,7 +482,7 @@ Cycle  Work
 4      the 8-to-1 bank multiplexer is registered as the output word
 =====  ==================================================================================
 
-Reads always win a bank, so the latency is fixed. A write that meets a read waits in a one-word buffer
+Reads always win a bank, which fixes the latency. A write that meets a read waits in a one-word buffer
 for its bank. When that buffer is full and its bank is read again, the writer stalls and
 ``net_in_tready`` falls. A chunk change can hold the reader on one bank for up to three cycles, which
 the 40% of free port cycles covers.
@@ -508,8 +508,8 @@ from the left edge of a 167-um macro to its capture registers in the channel.
 Macro timing
 ~~~~~~~~~~~~
 
-The macro views are typical only, so sign-off derates them by 10%. A read then takes 218 x 1.1 = 240 ps
-from the macro clock, and every macro input needs 50 x 1.1 = 55 ps of setup and of hold. These figures
+The macro views are typical only, and sign-off derates them by 10%. A read then takes 218 x 1.1 = 240 ps
+from the macro clock, and each macro input needs 50 x 1.1 = 55 ps of setup and of hold. These figures
 rest on a typical-only model and are estimates.
 
 The macro clock pins are taken off the tree ahead of the register leaves, about 50 ps early at SS. A
@@ -567,7 +567,7 @@ Buffer write and read on one bank                        The read wins and the w
                                                          buffer. A second write to that bank stalls the writer.
 Two updates of one memory word in flight                 The write-back register and address compare give the later
                                                          read the pending data, so no update is lost.
-Frames of one pseudowire in the encap (A, A or A, B, A)  Every frame in flight is compared one stage ahead, so the
+Frames of one pseudowire in the encap (A, A or A, B, A)  Each frame in flight is compared one stage ahead, so the
                                                          sequence loop is a select and an increment.
 APB write of a receive or transmit context               It enters the context pipeline as an operation under the
                                                          same compare and replaces only its own fields.
@@ -582,23 +582,23 @@ Buffer nearly full                                       The context taken longe
 Release, arrival and flush on one context                One flush at a time, admission at 64 free chunks, and
                                                          no skip onto an unfinished frame (section Protocol
                                                          model).
-Clock-gated registers at a synchronous reset             Every gate enable is the update enable or the reset, and
+Clock-gated registers at a synchronous reset             Each gate enable is the update enable or the reset, and
                                                          ``pwe_clock_gate`` takes the reset as a port.
 =======================================================  ============================================================
 
 Clocks and scan
 ---------------
 
-``clk`` is one tree. The SRAM clock pins are taken off it ahead of the register leaves, so the macros
+``clk`` is one tree. The SRAM clock pins are taken off it ahead of the register leaves, and the macros
 are clocked about 50 ps early at SS, which serves both the read path and the input hold. Clock gates
 (``pwe_clock_gate``, an ICG cell) sit on the reorder contexts, the buffer capture registers and other
 wide enabled registers. Each gate opens when its enable is 1, when the reset is active or when
 ``scan_en`` is 1. ``pclk`` has its own small tree.
 
 Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15 alone holds the ``pclk``
-flops, so no chain mixes clocks. Both clocks run at 10 ns in ``shift``. Flops are swapped to scan
+flops. No chain mixes clocks. Both clocks run at 10 ns in ``shift``. Flops are swapped to scan
 flops after the floorplan and stitched by location after global placement, and ``scan_out`` is tied
-low in the RTL until then. No chain ends on the first stage of a synchronizer. Every register has a
+low in the RTL until then. No chain ends on the first stage of a synchronizer. Each register has a
 synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers
 are not scanned, and the reset bypass of ``test_mode`` has its own crossing entry in ``shift``.
 
@@ -610,14 +610,14 @@ M9 crosses the followpins (M1 and M2) and the macros' M4 supply stripes, so both
 via stacks. Over the macros M8 meshes the M9 straps. It stays off the rows, where a horizontal strap of
 one net would cut the stacks from every rail of the other net beneath it.
 
-A VDD and VSS pair of M9 straps, each 1.6 um wide, is placed by script over every channel and every
-macro column, and elsewhere at a pitch of at most 40 um. The M9 straps are the block's supply pins. The M1 and M2 rails together have about 28 ohm/um. A rail fed
-from straps 40 um apart has its worst point 20 um from each, and its drop there is
-*j* x 28 x 40\ :sup:`2` / 8 for a current *j* per um of row. The specification allows 3% on each rail,
-18.9 mV at 0.63 V, which the rails alone would reach only at *j* = 3.4 uA/um. Over the 438,000 um of
-rows in the L that is about 1.5 A, roughly 1 W spread evenly. The drop scales with the current, so the
-rails keep a few millivolts at a fraction of that power, and the rest of the budget is left to the
-straps and the vias. The static IR run at each full pass gives the figure.
+A VDD and VSS pair of M9 straps, each 1.6 um wide, is placed by script over each channel and every macro
+column, and elsewhere at a pitch of at most 40 um. The M9 straps are the block's supply pins. The M1 and
+M2 rails together have about 28 ohm/um. A rail fed from straps 40 um apart has its worst point 20 um from
+each, and its drop there is *j* x 28 x 40\ :sup:`2` / 8 for a current *j* per um of row. The
+specification allows 3% on each rail, 18.9 mV at 0.63 V, which the rails alone would reach only at *j* =
+3.4 uA/um. Over the 438,000 um of rows in the L that is about 1.5 A, roughly 1 W spread evenly. The drop
+scales with the current, so the rails keep a few millivolts at a fraction of that power, and the rest of
+the budget is left to the straps and the vias. The static IR run at each full pass gives the figure.
 
 The memory release gives the static IR figure of each macro, 3 mW for a 256x128 or 2048x39 and 1.5 mW
 for the others. The 27 large macros draw 81 mW and the 15 others 22.5 mW, 103.5 mW in all.
@@ -626,7 +626,7 @@ Floorplan
 ---------
 
 The outline is an L in a 3:2 bounding box. The network MAC and MACsec block fills a notch at the
-northeast corner, 40% of the width by 45% of the height, so the L holds 82% of the box. Nothing of this
+northeast corner, 40% of the width by 45% of the height. The L holds 82% of the box. Nothing of this
 block lies in the notch, and utilization is measured over the L.
 
 Sizes
@@ -635,10 +635,10 @@ Sizes
 The estimate at planning was 11,000 um2 of cells and 62,600 um2 of macros. At the starting utilization
 of 63% the L needs 73,600 / 0.63 = 116,800 um2, and the box 116,800 / 0.82 = 142,500 um2. A 3:2 box of
 that area is 462 by 308 um, which is rounded up to 465 by 310 um. The notch is then 186 by 139.5 um,
-and the band under it is 170.5 um tall. The L has 144,150 - 25,950 = 118,200 um2, so the starting
+and the band under it is 170.5 um tall. The L has 144,150 - 25,950 = 118,200 um2, and the starting
 utilization over it is 62.3%. The floorplan script repeats this derivation from the
 synthesized cell and macro area, with the height rounded to rows of 0.27 um and the width and notch to
-sites of 0.054 um, so the final outline follows the synthesis. The core is kept 0.54 um inside every
+sites of 0.054 um. The final outline follows the synthesis. The core is kept 0.54 um inside every
 edge of the die, so that no rail lies half inside the notch.
 
 The first synthesis gave 20,362 um2 of cells and 62,607 um2 of macros. The script then made a box of
@@ -659,12 +659,12 @@ Total                            42     62,600
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every macro has its pins on the left edge, on M4, at 0.288-um steps. Macros face their pins toward a
+Each macro has its pins on the left edge, on M4, at 0.288-um steps. Macros face their pins toward a
 channel and keep R0 or a mirror (MY). Each macro's lower edge lies on a multiple of the 0.048-um M4
-pitch, so every pin lands on an M4 track. A channel that holds cells is 14.04 um wide, a whole number of
+pitch, which puts each pin on an M4 track. A channel that holds cells is 14.04 um wide, a whole number of
 sites, because rows in a narrower channel get no tap cells. A gap under 14 um between a macro and an
 edge, the notch or another macro gets a hard placement blockage, and the rows under it are removed. The
-floorplan script places every macro by its instance name and stops when one is missing, overlaps another
+floorplan script places each macro by its instance name and stops when one is missing, overlaps another
 or leaves the L.
 
 =======================  ==========================================  =========================================
@@ -700,7 +700,7 @@ between them and the notch's vertical edge for the decap. The encap's five macro
 channels take 5 x 16.72 + 4 x 14.04 = 140 um of the south edge west of the slot column. The reorder
 contexts, the resolver with its frame holding, the access receive unit and the control plane fill the
 cell area between these groups. The lookup key runs from the resolver's register to the MAC table's row
-registers across this area, with the key multiplexer and the hash fold on its path, so its wire is
+registers across this area, with the key multiplexer and the hash fold on its path. Its wire is
 budgeted or the resolver's lookup stage is placed toward the MAC table.
 
 ``net_in`` is placed on the notch's vertical edge beside the decap, and ``net_out`` on the west half of
