@@ -251,22 +251,23 @@ depends on a gap timer, and that some rule is always enabled. The pipeline model
 sees its word as every earlier operation left it, that neither the write-back register nor a bank
 buffer is overwritten while full, and that an operation waits at most 2 cycles and a word at most 3.
 
-======================  =========  ===========  =====
+======================  =========  ===========  ============
 Run                     States     Rules fired  Time
-======================  =========  ===========  =====
-Messages, one context   4,422,561  20,908,181   200 s
+======================  =========  ===========  ============
+Messages, one context   4,422,561  20,908,181   200 to 208 s
 Messages, two contexts  3,116,579  14,777,564   126 s
-Pipeline                4,255,468  32,339,926   76 s
-======================  =========  ===========  =====
+Pipeline                4,255,468  32,339,926   76 to 80 s
+======================  =========  ===========  ============
 
 The models leave out the reader's timing and the output merge, the gap timer's value, frames longer than
 the reservation, ``rst_n``, configuration writes, sequence commands with a value other than 1, and the
 order of contexts taken more than 65,536 ticks apart. The pipeline model uses one memory of 2 words of 2
-fields to stand for the slot pointers, chunk links and receive contexts. It does not check that the reader
-addresses a word no sooner than 4 cycles after its write, when each word of a frame is in its bank.
+fields to stand for the slot pointers, chunk links and receive contexts. A buffered word reaches its bank
+within 4 cycles, so the reader must not address a frame's words sooner than 4 cycles after its last
+write. The model does not check the release path's latency against that.
 
-Every rule below was found missing by the checker on a model without it, and is part of the rules
-above. Each counterexample is run as a directed test, described in Reorder protocol models, section
+Each property was seen to fail once on a copy of a model with a fault put in. Every rule below was found
+missing by the checker on a model without it, and is part of the rules above. Each counterexample is run as a directed test, described in Reorder protocol models, section
 Counterexamples and directed tests.
 
 ===================================  ==============================================  ===========================================
