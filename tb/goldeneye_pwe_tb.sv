@@ -363,7 +363,7 @@ module goldeneye_pwe_tb;
     tm_pw_out_tready = 1'b0;
     net_out_tready = 1'b0;
     set_ready(100);
-    watchdog_cycles = 400000;
+    watchdog_cycles = 150000;
     reset_block_cycle = 0;
     no_accept_until = 64'h7fff_ffff_ffff_ffff;
     reset_window = 1;

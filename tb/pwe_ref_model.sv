@@ -388,6 +388,7 @@ package pwe_ref_model;
         count(pwe_pkg::EV_ACC_DISABLED_DROP);
         return;
       end
+      count(pwe_pkg::EV_ACCESS_FRAME);
       resolve(bytes, inst, {1'b0, 10'(ac)}, 0, 1, error, first_at, last_at, forwarded, fields, others, maybe_dropped);
       if (!forwarded)
         return;

@@ -196,7 +196,8 @@ package pwe_tb_stream;
         if (keep[i] !== 1'b0 && $isunknown(data[8*i +: 8]))
           unknown = 1;
       if (unknown || $isunknown({keep, last, user & mask}))
-        fail($sformatf("unknown bits in a taken beat at cycle %0d", cycle));
+        fail($sformatf("unknown bits in a taken beat at cycle %0d: data %h keep %h last %b user %h", cycle, data, keep,
+                       last, user & mask));
       if (first_cycle < 0)
         first_cycle = cycle;
       last_cycle = cycle;

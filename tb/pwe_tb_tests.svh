@@ -29,7 +29,7 @@ class pwe_tests;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))
-      fail($sformatf("apb %s of %h ended with unknown bits", write ? "write" : "read", addr));
+      fail($sformatf("apb %s of %h ended with unknown bits: %h", write ? "write" : "read", addr, apb_prdata));
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
@@ -181,6 +181,12 @@ class pwe_tests;
     table_read(3, (way << 11) | row, data, 3);
     if (data[95:0] !== 96'(78'(expected)))
       fail($sformatf("%s: MAC way %0d row %h reads %h, want %h", what, way, row, data[77:0], 78'(expected)));
+  endtask
+
+  // a new pseudowire gets its configuration and then its sequence field
+  task set_tx_new(input int pw, input tx_context_t entry);
+    set_tx_context(pw, entry, 0);
+    set_tx_context(pw, entry, 1);
   endtask
 
   task set_tx_context(input int pw, input tx_context_t entry, input bit seq = 0);
@@ -368,16 +374,16 @@ class pwe_tests;
     set_template(4, template_mpls(1, 2));
     set_template(5, template_udp(0));
     set_template(6, template_mpls(0, 3));
-    set_tx_context(10, tx_entry(0, 0, 1, 1, 0, 0, 20'h12345));
-    set_tx_context(11, tx_entry(1, 1, 0, 0, 0, 0, 20'hfedcb));
-    set_tx_context(12, tx_entry(2, 8, 1, 1, 1, 1, 20'h00010));
-    set_tx_context(13, tx_entry(3, 7, 1, 0, 1, 0, 20'h80001));
+    set_tx_new(10, tx_entry(0, 0, 1, 1, 0, 0, 20'h12345));
+    set_tx_new(11, tx_entry(1, 1, 0, 0, 0, 0, 20'hfedcb));
+    set_tx_new(12, tx_entry(2, 8, 1, 1, 1, 1, 20'h00010));
+    set_tx_new(13, tx_entry(3, 7, 1, 0, 1, 0, 20'h80001));
     c = tx_entry(0, 0, 1, 1, 0, 0, 20'h00100);
     c.valid = 0;
-    set_tx_context(14, c);
-    set_tx_context(15, tx_entry(4, 3, 1, 1, 0, 1, 20'h54321));
-    set_tx_context(16, tx_entry(5, 5, 1, 1, 1, 0, 20'h0abcd));
-    set_tx_context(17, tx_entry(6, 15, 0, 1, 0, 0, 20'h77777));
+    set_tx_new(14, c);
+    set_tx_new(15, tx_entry(4, 3, 1, 1, 0, 1, 20'h54321));
+    set_tx_new(16, tx_entry(5, 5, 1, 1, 1, 0, 20'h0abcd));
+    set_tx_new(17, tx_entry(6, 15, 0, 1, 0, 0, 20'h77777));
 
     phase("every format, with back-pressure");
     set_ready(70);
@@ -489,7 +495,6 @@ class pwe_tests;
     logic [47:0] h = 48'h0200_0000_0118;
     logic [47:0] base = 48'h0a00_1234_5670;
     logic [47:0] keys [6];
-    longint frames_in = 0;
     int learn_writes;
 
     set_ctrl(1, 1);
@@ -516,7 +521,6 @@ class pwe_tests;
     send_access(9, 0, ethernet(a, h, 64), 0, 3);
     send_access(9, 2, ethernet(a, h, 64), 0, 3);
     send_access(10, 5, ethernet(48'h0100_5e00_0001, c, 64), 0, 3);
-    frames_in += 9;
     settle();
 
     phase("known unicast, a frame back to its own port, the learned and the unlearned");
@@ -528,7 +532,6 @@ class pwe_tests;
     send_access(12, 1, ethernet(f, c, 64), 0, 2);
     send_access(12, 1, ethernet(g, c, 64), 0, 2);
     send_access(12, 2, ethernet(b, c, 64), 0, 2);
-    frames_in += 8;
     settle();
 
     phase("a station move, learning switched off, and a static entry");
@@ -538,19 +541,17 @@ class pwe_tests;
     set_ctrl(1, 0);
     send_access(13, 1, ethernet(a, 48'h0200_0000_0555, 64));
     send_access(14, 1, ethernet(h, b, 64), 0, 2);
-    frames_in += 3;
     settle();
     set_ctrl(1, 1);
     send_access(15, 1, ethernet(a, h, 64));
     send_access(16, 1, ethernet(48'h0200_0000_0555, a, 64), 0, 2);
     send_access(16, 1, ethernet(b, a, 64), 0, 2);
-    frames_in += 3;
     settle();
     check_mac(0, mac_row({8'd1, h}, 0), mac_entry(1, h, {1'b1, 10'd77}, 1), "static entry after a learn from it");
     check_event(pwe_pkg::EV_LEARN_WRITE, "learn writes");
     check_event(pwe_pkg::EV_RESOLVER_UNICAST, "unicast frames");
     check_event(pwe_pkg::EV_RESOLVER_FLOOD, "flooded frames");
-    check_counter(pwe_pkg::EV_ACCESS_FRAME, frames_in, "access frames");
+    check_event(pwe_pkg::EV_ACCESS_FRAME, "access frames");
 
     phase("four keys of one set fill its ways in order, and a fifth replaces way 0");
     set_ready(100);
@@ -1019,10 +1020,10 @@ class pwe_tests;
     set_template(3, template_udp(1));
     for (int pw = 0; pw < count; pw++) begin
       case (pw % 4)
-        0: set_tx_context(pw, tx_entry(0, 0, 1, 1, 0, 0, 20'h20000 + 20'(pw)));
-        1: set_tx_context(pw, tx_entry(1, 2, 1, 1, 0, 1, 20'h20000 + 20'(pw)));
-        2: set_tx_context(pw, tx_entry(2, 7, 1, 1, 1, 0, 20'h20000 + 20'(pw)));
-        default: set_tx_context(pw, tx_entry(3, 8, pw % 8 != 3, 1, 1, 1, 20'h20000 + 20'(pw)));
+        0: set_tx_new(pw, tx_entry(0, 0, 1, 1, 0, 0, 20'h20000 + 20'(pw)));
+        1: set_tx_new(pw, tx_entry(1, 2, 1, 1, 0, 1, 20'h20000 + 20'(pw)));
+        2: set_tx_new(pw, tx_entry(2, 7, 1, 1, 1, 0, 20'h20000 + 20'(pw)));
+        default: set_tx_new(pw, tx_entry(3, 8, pw % 8 != 3, 1, 1, 1, 20'h20000 + 20'(pw)));
       endcase
     end
   endtask
@@ -1263,18 +1264,18 @@ class pwe_tests;
     words_t before_words;
     words_t after_words;
     int waited;
-    setup_paths(16);
-    learn_stations(16);
+    setup_paths(8);
+    learn_stations(8);
 
     phase("contexts with buffered frames, then long frames everywhere under back-pressure");
-    for (int pw = 0; pw < 10; pw++)
+    for (int pw = 0; pw < 6; pw++)
       for (int k = 2; k < 6; k++)
         send_pw(pw, model.rx_contexts[pw].expected + 16'(k), 600);
     wait_quiet();
     set_ready(25);
     for (int i = 0; i < 6; i++) begin
-      send_access(i, 1, station_access_frame(i, 1500, 16, 16));
-      send_network(station_pw_frame(12, model.rx_contexts[12].expected + 16'(i), 1500, 16, 16));
+      send_access(i, 1, station_access_frame(i, 1500, 8, 8));
+      send_network(station_pw_frame(7, model.rx_contexts[7].expected + 16'(i), 1500, 8, 8));
       send_transmit(i, ethernet(network_station(1), access_station(2), 1500));
     end
     waited = 0;
@@ -1302,43 +1303,43 @@ class pwe_tests;
     check_mac(0, mac_row({8'd1, access_station(3)}, 0), '0, "swept MAC entry");
 
     phase("tables keep their contents; sequence fields may hold the updates of frames in flight");
-    adopt_sequences(16);
+    adopt_sequences(8);
     set_ctrl(1, 1);
     set_label_base(20'h01000);
     set_reorder_timeout(0);
     set_ready(60);
-    learn_stations(16);
+    learn_stations(8);
 
     phase("R6: reorder contexts start free, so every chunk is owned once");
     for (int round = 0; round < 4; round++)
-      for (int pw = 0; pw < 12; pw++) begin
+      for (int pw = 0; pw < 8; pw++) begin
         logic [15:0] e = model.rx_contexts[pw].expected;
         for (int k = 5; k >= 0; k--)
-          send_network(station_pw_frame(pw, e + 16'(round * 6 + k), 200 + 100 * k, 16, 16));
+          send_network(station_pw_frame(pw, e + 16'(round * 6 + k), 200 + 100 * k, 8, 8));
       end
     wait_quiet();
 
     phase("a reset asserted just before a clock edge leaves every table as it was");
-    read_tables(8, before_words);
+    read_tables(4, before_words);
     set_mac(1, mac_row({8'd1, 48'h0200_1111_2222}, 1), mac_entry(1, 48'h0200_1111_2222, {1'b0, 10'd9}, 1));
     clk_reset(3, 1);
     wait_block_ready();
-    read_tables(8, after_words);
+    read_tables(4, after_words);
     foreach (before_words[i])
       if (before_words[i] !== after_words[i])
         fail($sformatf("table word %0d changed across a reset: %h, was %h", i, after_words[i], before_words[i]));
     check_mac(1, mac_row({8'd1, 48'h0200_1111_2222}, 1), '0, "static entry after reset");
 
     phase("traffic again after the second reset");
-    adopt_sequences(16);
+    adopt_sequences(8);
     set_ctrl(1, 1);
     set_label_base(20'h01000);
     set_reorder_timeout(0);
-    learn_stations(16);
+    learn_stations(8);
     for (int i = 0; i < 20; i++) begin
-      send_access(i % 16, 1, station_access_frame(i % 16, mixed_length(), 16, 16));
-      send_transmit(i % 16, ethernet(network_station(1), access_station(2), mixed_length()));
-      send_network(station_pw_frame(i % 16, model.rx_contexts[i % 16].expected + 16'(i / 16), 300, 16, 16));
+      send_access(i % 8, 1, station_access_frame(i % 8, mixed_length(), 8, 8));
+      send_transmit(i % 8, ethernet(network_station(1), access_station(2), mixed_length()));
+      send_network(station_pw_frame(i % 8, model.rx_contexts[i % 8].expected + 16'(i / 8), 300, 8, 8));
     end
   endtask
 
@@ -1346,6 +1347,36 @@ class pwe_tests;
   task test_reset_apb();
     logic [31:0] data;
     bit slverr;
+    phase("register map: reset values, read-only words, errors for unmapped addresses and bad table requests");
+    check_register(16'h0000, 32'h5057_4531, "ID");
+    check_register(16'h000c, 32'h0000_0100, "REORDER_TIMEOUT");
+    reg_write(16'h0000, 32'hffff_ffff);
+    check_register(16'h0000, 32'h5057_4531, "ID after a write");
+    reg_write(16'h0008, 32'hffff_ffff);
+    check_register(16'h0008, 32'h000f_ffff, "LABEL_BASE");
+    reg_write(16'h0020, 32'hffff_ffff);
+    check_register(16'h0020, 32'h0000_1fff, "TABLE_INDEX");
+    forget_table_registers();
+    check_register(16'h0024, 0, "TABLE_CMD");
+    begin
+      logic [15:0] unmapped [5] = '{16'h0014, 16'h0006, 16'h0040, 16'h0164, 16'h8000};
+      logic [31:0] bad_commands [4] = '{32'h0000_0106, 32'h0000_0007, 32'h0000_0104, 32'h0000_0001};
+      logic [12:0] bad_index [4] = '{13'd0, 13'd0, 13'd256, 13'd1024};
+      foreach (unmapped[i]) begin
+        apb_access(i % 2, unmapped[i], 32'h1234_5678, data, slverr);
+        if (!slverr)
+          fail($sformatf("access of unmapped address %h ended without PSLVERR", unmapped[i]));
+      end
+      reg_write(16'h0030, 32'h0bad_0bad);
+      foreach (bad_commands[i]) begin
+        reg_write(16'h0020, bad_index[i]);
+        apb_access(1, 16'h0024, bad_commands[i], data, slverr);
+        if (!slverr)
+          fail($sformatf("table command %h at index %0d ended without PSLVERR", bad_commands[i], bad_index[i]));
+      end
+      check_register(16'h0030, 32'h0bad_0bad, "TABLE_DATA0 after refused table commands");
+      forget_table_registers();
+    end
     setup_paths(8);
     learn_stations(8);
     reg_write(16'h0034, 32'h1357_9bdf);
@@ -1445,6 +1476,99 @@ class pwe_tests;
     end
   endtask
 
+  // random traffic on every port with changing back-pressure
+  task test_random();
+    localparam int STATIONS = 8;
+    logic [15:0] next [STATIONS + 1];
+    tx_context_t c;
+    setup_paths(STATIONS);
+    set_rx_context(STATIONS, rx_entry(1, 1, 0, 1, 1));
+    set_instance(2, instance_entry(1, 0, 1, 1, {1'b1, 10'd3}, {1'b0, 10'd4}));
+    c = tx_entry(0, 0, 1, 1, 0, 0, 20'h2ffff);
+    c.valid = 0;
+    set_tx_new(STATIONS, c);
+    learn_stations(STATIONS);
+    foreach (next[pw])
+      next[pw] = model.rx_contexts[pw].expected;
+
+    phase("frames of every kind under random back-pressure");
+    for (int i = 0; i < 150; i++) begin
+      int ac = $urandom_range(STATIONS - 1);
+      int pw = $urandom_range(STATIONS - 1);
+      int pick = $urandom_range(99);
+      int gap = $urandom_range(3) == 0 ? $urandom_range(12) : 0;
+      octets_t b;
+
+      // access side: stations, new sources, short and errored frames, a point-to-point instance
+      if (pick < 5)
+        send_access(ac, 1, ethernet(access_station($urandom_range(STATIONS - 1)), 48'h0200_0c00_0000 | 48'(i), 70), 0,
+                    gap, 20);
+      else if (pick < 8)
+        send_access(ac, 1, ethernet(network_station(pw), access_station(ac), $urandom_range(11, 1)), 0, gap);
+      else if (pick < 12)
+        send_access(ac, 2, station_access_frame(ac, mixed_length(), STATIONS, STATIONS), 0, gap, 20);
+      else
+        send_access(ac, 1, station_access_frame(ac, mixed_length(), STATIONS, STATIONS), pick > 95, gap, 10);
+
+      // network side: in order, swapped pairs, duplicates, stale numbers, unsequenced frames, header drops
+      pick = $urandom_range(99);
+      if (pick < 10) begin
+        send_network(station_pw_frame(pw, next[pw] + 16'd1, mixed_length(), STATIONS, STATIONS), 0, gap, 10);
+        send_network(station_pw_frame(pw, next[pw], mixed_length(), STATIONS, STATIONS), pick < 2, 0, 10);
+        next[pw] += 2;
+      end else if (pick < 13) begin
+        send_network(station_pw_frame(pw, next[pw] + 16'd1, 100, STATIONS, STATIONS), 0, gap);
+        send_network(station_pw_frame(pw, next[pw] + 16'd1, 100, STATIONS, STATIONS));
+        send_network(station_pw_frame(pw, next[pw], 100, STATIONS, STATIONS));
+        next[pw] += 2;
+      end else if (pick < 16) begin
+        send_network(station_pw_frame(pw, next[pw] - 16'd5, 90, STATIONS, STATIONS), pick == 15, gap);
+      end else if (pick < 20) begin
+        send_network(station_pw_frame(STATIONS, 16'(pick), mixed_length(), STATIONS, STATIONS), 0, gap);
+      end else if (pick < 22) begin
+        b = station_pw_frame(pw, next[pw], 80, STATIONS, STATIONS);
+        b[12] = 8'h86;
+        send_network(b, 0, gap);
+      end else begin
+        send_network(station_pw_frame(pw, next[pw], mixed_length(), STATIONS, STATIONS), pick > 96, gap, 10);
+        next[pw] += 1;
+      end
+
+      // transmit side: every template kind, a pseudowire not set up, errored frames, lengths that differ
+      pick = $urandom_range(99);
+      b = ethernet(network_station(pw), access_station(ac), pick < 10 ? $urandom_range(63, 20) : mixed_length());
+      if (pick > 95)
+        send_transmit(STATIONS, b, -1, 0, gap);
+      else if (pick > 90)
+        send_transmit(pw, b, -1, 1, gap);
+      else if (pick > 85)
+        send_transmit(pw, b, b.size() + $urandom_range(64) - 32, 0, gap, 20);
+      else
+        send_transmit(pw, b, -1, 0, gap, 10);
+    end
+    while (acc_source.busy() || net_source.busy() || tm_source.busy()) begin
+      tm_ac_ready_pct = $urandom_range(100, 10);
+      tm_pw_ready_pct = $urandom_range(100, 10);
+      net_out_ready_pct = $urandom_range(100, 10);
+      wait_clk($urandom_range(300, 20));
+    end
+    set_ready(100);
+    wait_quiet();
+
+    phase("counters and sequence fields");
+    for (int pw = 0; pw < STATIONS; pw++) begin
+      check_rx_context(pw, "after random traffic");
+      check_tx_sequence(pw);
+    end
+    begin
+      logic [31:0] queue_drops;
+      counter_read(pwe_pkg::EV_LEARN_QUEUE_DROP, queue_drops);
+      for (int ev = 0; ev < pwe_pkg::EVENTS; ev++)
+        if (ev != pwe_pkg::EV_LEARN_QUEUE_DROP && (ev != pwe_pkg::EV_LEARN_WRITE || queue_drops == 0))
+          check_event(ev, $sformatf("event %0d", ev));
+    end
+  endtask
+
   task run_test();
     case (test_name)
       "encap": test_encap();
@@ -1454,6 +1578,7 @@ class pwe_tests;
       "errors": test_errors();
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
+      "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

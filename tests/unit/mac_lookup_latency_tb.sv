@@ -7,7 +7,6 @@ module mac_lookup_latency_tb;
   logic rst_n;
   logic lookup_valid;
   logic [55:0] lookup_key;
-  logic [1:0] lookup_tag;
   logic operation_valid;
   logic operation_ready;
   logic operation_write;
@@ -17,7 +16,6 @@ module mac_lookup_latency_tb;
   logic [77:0] operation_entry;
   logic result_valid;
   logic result_engine;
-  logic [1:0] result_tag;
   logic result_hit;
   logic [1:0] result_way;
   logic [77:0] result_entry;
@@ -31,7 +29,6 @@ module mac_lookup_latency_tb;
     .rst_n(rst_n),
     .lookup_valid(lookup_valid),
     .lookup_key(lookup_key),
-    .lookup_tag(lookup_tag),
     .operation_valid(operation_valid),
     .operation_ready(operation_ready),
     .operation_write(operation_write),
@@ -41,7 +38,6 @@ module mac_lookup_latency_tb;
     .operation_entry(operation_entry),
     .result_valid(result_valid),
     .result_engine(result_engine),
-    .result_tag(result_tag),
     .result_hit(result_hit),
     .result_way(result_way),
     .result_entry(result_entry),
@@ -97,12 +93,10 @@ module mac_lookup_latency_tb;
     @(negedge clk);
     lookup_valid = 1'b1;
     lookup_key = key;
-    lookup_tag = 2'b10;
     @(negedge clk);
     lookup_valid = 1'b0;
-    lookup_tag = 2'b00;
     count = 1;
-    while (!(result_valid === 1'b1 && result_engine === 1'b0 && result_tag === 2'b10) && count < 20) begin
+    while (!(result_valid === 1'b1 && result_engine === 1'b0) && count < 20) begin
       @(negedge clk);
       count++;
     end
@@ -128,7 +122,6 @@ module mac_lookup_latency_tb;
     rst_n = 0;
     lookup_valid = 0;
     lookup_key = '0;
-    lookup_tag = '0;
     operation_valid = 0;
     operation_write = 0;
     operation_by_index = 0;
