@@ -1,0 +1,30 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/goldeneye_pwe.toml
+LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/*.sv
+
+.PHONY: all lint bench model unit early ci signoff
+
+all: place check-floorplan
+
+lint:
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module goldeneye_pwe $(LINT_FILES)
+
+# the testbench and its mutants, as sign-off runs them
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+model:
+	$(MAKE) -C model
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
