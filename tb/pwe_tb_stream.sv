@@ -176,8 +176,14 @@ package pwe_tb_stream;
       bit unknown;
       mask = (42'd1 << (field_bits + 2)) - 1;
 
-      // valid and data hold until taken, but a reset may cut them
-      if (held_valid && held_epoch == epoch && !resetting) begin
+      // outputs mean nothing while the block is in reset; a frame cut there ends as a fragment
+      if (resetting) begin
+        held_valid = 0;
+        return;
+      end
+
+      // valid and data hold until taken
+      if (held_valid && held_epoch == epoch) begin
         if (!valid)
           fail($sformatf("tvalid fell before tready at cycle %0d", cycle));
         else if (data !== held_data || keep !== held_keep || last !== held_last || (user & mask) !== (held_user & mask))
