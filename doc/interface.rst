@@ -543,6 +543,10 @@ Table  Name              Index (out of range ends in error)       Bits  Served
 5      flood members     flood list, below 256                    64    free cycle of the table
 =====  ================  =======================================  ====  =======================
 
+An index out of range, such as 1,024 for a context, a template word of 3 or any bit of ``TABLE_INDEX``
+above the table's own index, ends the ``TABLE_CMD`` write with ``apb_pslverr``. No request reaches the
+table, and ``TABLE_DATA`` is unchanged.
+
 Bit 9 of ``TABLE_CMD`` counts only on a write of table 0 or 1. Such a write with bit 9 clear replaces
 only the configuration fields of the context and leaves its sequence field alone. With bit 9 set (the
 sequence command) it writes only the sequence field.
