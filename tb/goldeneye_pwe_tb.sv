@@ -1,5 +1,9 @@
 module goldeneye_pwe_tb;
 
+  // delays are in ns, whatever the default time unit
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import pwe_ref_model::*;
   import pwe_tb_stream::*;
 
