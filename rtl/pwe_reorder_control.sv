@@ -672,7 +672,7 @@ module pwe_reorder_control #(
     y2_length <= header_length;
     y2_number <= number;
     y2_sequenced <= sequenced;
-    y2_offset <= offset[5:0];
+    y2_offset <= in_order ? 6'd0 : offset[5:0];
     y2_in_order <= in_order;
     y2_in_window <= in_window;
     y2_beyond <= beyond;
