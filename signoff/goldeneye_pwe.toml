@@ -18,23 +18,23 @@ sdc = ["constraints/shift.sdc"]
 # kit macros, with behavioural models whose writes replace the word
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/pwe_sram_model.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/pwe_sram_model.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/pwe_sram_model.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
+model = ["tb/models/pwe_sram_model.sv", "tb/models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.sv"]
+model = ["tb/models/pwe_sram_model.sv", "tb/models/fakeram7_2048x39.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
