@@ -856,6 +856,21 @@ class pwe_tests;
     wait_quiet();
     check_rx_context(5, "after slot words");
 
+    phase("R4: a receive context rewrite during traffic keeps the sequence running");
+    begin
+      logic [15:0] e = model.rx_contexts[3].expected;
+      rx_context_t c = model.rx_contexts[3];
+      for (int i = 0; i < 200; i++)
+        send_pw(3, e + 16'(i), 64 + 4 * (i % 8));
+      wait_clk(120);
+      c.learn = !c.learn;
+      set_rx_config(3, c);
+      wait_quiet();
+      check_rx_context(3, "after a configuration write in traffic");
+      send_pw(3, e + 16'd200);
+      wait_quiet();
+    end
+
     phase("R3: receive across the wrap, in and out of order, and a frame numbered 0");
     set_rx_sequence(8, 65533);
     send_pw(8, 65533);
