@@ -5,7 +5,6 @@
     "rtl/goldeneye_pwe.sv",
     "rtl/pwe_access_rx.sv",
     "rtl/pwe_apb.sv",
-    "rtl/pwe_beat_fifo.sv",
     "rtl/pwe_chunk_free.sv",
     "rtl/pwe_chunk_links.sv",
     "rtl/pwe_clock_gate.sv",
@@ -76,7 +75,9 @@
       "tb/pwe_tb_stream.sv",
       "tb/goldeneye_pwe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -85,7 +86,10 @@
       "+test=encap",
       "+test=mac",
       "+test=errors",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=reset_apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ps/1ps"
   },
