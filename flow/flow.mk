@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 ifndef SYNTH_CMD
 include tools/tools.mk

@@ -4,3 +4,5 @@ place-1,detailed placement,-0.599,-440.0,0.025,0.099,,88396,first-placement.rst
 floorplan-2,floorplan (stopped at pins),,,,,,,notch-pins.rst
 synth-3,synthesis,-0.005,,,,,80408,notch-pins.rst
 place-3,detailed placement,-0.157,-12.8,-0.009,0.099,,86180,notch-pins.rst
+place-4,detailed placement,-0.300,-46.5,-0.007,0.099,,86473,macro-halo.rst
+place-5,detailed placement,-0.203,-14.4,-0.010,0.100,,86103,macro-halo.rst
