@@ -182,9 +182,19 @@ module pwe_reorder #(
     .events(control_events)
   );
 
+  logic error_drop_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_drop_event <= 1'b0;
+    end else begin
+      error_drop_event <= error_drop;
+    end
+  end
+
   always_comb begin
     events = control_events;
-    events[EV_REORDER_ERROR_DROP] = error_drop;
+    events[EV_REORDER_ERROR_DROP] = error_drop_event;
   end
 
   // receive side: frames pass at once or go to the writer

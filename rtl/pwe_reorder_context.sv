@@ -147,11 +147,7 @@ module pwe_reorder_context (
   assign upcoming_pseudowire = write_owner ? write_pseudowire : pseudowire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match <= 1'b0;
-    end else begin
-      match <= upcoming_valid && upcoming_pseudowire == lookup;
-    end
+    match <= upcoming_valid && upcoming_pseudowire == lookup;
   end
   assign free = !valid;
   assign waiting = valid && !present[0] && |present[63:1];

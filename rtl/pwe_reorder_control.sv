@@ -127,6 +127,32 @@ module pwe_reorder_control #(
     forward = sum[16] ? sum[15:0] + 16'd1 : sum[15:0];
   endfunction
 
+  // lowest set bit of up to 128, by groups of eight: found bit and index
+  function automatic logic [7:0] lowest(input logic [127:0] bits);
+    logic [15:0] group_any;
+    logic [3:0] group;
+    logic [2:0] member;
+    logic found;
+    group_any = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+    end
+    found = |group_any;
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+      end
+    end
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (bits[8*group + m]) begin
+        member = 3'(m);
+      end
+    end
+    lowest = {found, group, member};
+  endfunction
+
   // gap timer ticks, one every 64 cycles
   logic [5:0] prescaler;
   logic [15:0] now;
@@ -147,8 +173,14 @@ module pwe_reorder_control #(
     end
   end
 
+  // the deadline may lag by a cycle, since now moves once every 64
+  logic [15:0] now_copy;
+  logic [15:0] timeout_copy;
+
   always_ff @(posedge clk) begin
-    deadline <= now + timeout;
+    now_copy <= now;
+    timeout_copy <= timeout;
+    deadline <= now_copy + timeout_copy;
   end
 
   // contexts
@@ -251,9 +283,11 @@ module pwe_reorder_control #(
   localparam int STREAM_BITS = 40;
 
   logic [STREAM_BITS-1:0] stream_entry [4];
-  logic [2:0] push_pointer;
-  logic [2:0] issue_pointer;
-  logic [2:0] commit_pointer;
+  logic [1:0] push_pointer;
+  logic [1:0] issue_pointer;
+  logic [1:0] commit_pointer;
+  logic [2:0] queued;
+  logic [2:0] unissued;
   logic epoch;
   logic stream_commit;
   logic stream_abort;
@@ -264,15 +298,15 @@ module pwe_reorder_control #(
   logic stream_bypass;
   logic [STREAM_BITS-1:0] stream_next;
 
-  assign head_ready = push_pointer - commit_pointer != 3'd4;
+  assign head_ready = queued != 3'd4;
   assign stream_push = head_valid && head_ready;
-  assign stream_bypass = issue_pointer == push_pointer;
+  assign stream_bypass = unissued == 3'd0;
   assign stream_available = (!stream_bypass || stream_push) && !tail_pending;
-  assign stream_next = stream_bypass ? {head_header_ok, head_short, head_short_word, head_label_ok, head_length, head_nibble, head_number, head_pseudowire} : stream_entry[issue_pointer[1:0]];
+  assign stream_next = stream_bypass ? {head_header_ok, head_short, head_short_word, head_label_ok, head_length, head_nibble, head_number, head_pseudowire} : stream_entry[issue_pointer];
 
   always_ff @(posedge clk) begin
     if (stream_push) begin
-      stream_entry[push_pointer[1:0]] <= {head_header_ok, head_short, head_short_word, head_label_ok, head_length, head_nibble, head_number, head_pseudowire};
+      stream_entry[push_pointer] <= {head_header_ok, head_short, head_short_word, head_label_ok, head_length, head_nibble, head_number, head_pseudowire};
     end
   end
 
@@ -405,7 +439,6 @@ module pwe_reorder_control #(
   // context read
   logic [CONTEXTS-1:0] service_select;
   logic [CONTEXTS-1:0] excluded;
-  logic [CONTEXTS-1:0] free_first;
   logic x_hit;
   logic [CONTEXT_BITS-1:0] x_context;
   logic [15:0] x_expected;
@@ -420,9 +453,13 @@ module pwe_reorder_control #(
 
   assign lookup = g_op.pseudowire;
 
+  // the target of a service operation is decoded along with the lookup
+  always_ff @(posedge clk) begin
+    service_select <= '0;
+    service_select[g_op.service] <= g_op.kind == KIND_SERVICE;
+  end
+
   always_comb begin
-    service_select = '0;
-    service_select[x_op.service] = 1'b1;
     excluded = '0;
     excluded[y2_free] = y2_valid && y2_free_valid;
   end
@@ -448,17 +485,11 @@ module pwe_reorder_control #(
     x_timed_out = |read_timed_out;
   end
 
-  assign free_first = (context_free & ~excluded) & ~((context_free & ~excluded) - CONTEXTS'(1));
+  logic [7:0] free_lowest;
 
-  always_comb begin
-    x_free_valid = |free_first;
-    x_free = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (free_first[c]) begin
-        x_free = x_free | CONTEXT_BITS'(c);
-      end
-    end
-  end
+  assign free_lowest = lowest(128'(context_free) & ~128'(excluded));
+  assign x_free_valid = free_lowest[7];
+  assign x_free = CONTEXT_BITS'(free_lowest[6:0]);
 
   // y1 registers
   logic y1_hit;
@@ -577,20 +608,38 @@ module pwe_reorder_control #(
   assign beyond = !offset[15] && offset[15:6] != 10'd0;
   assign late = offset[15] && offset != 16'hffff;
 
-  // first frame after the gap
+  // first frame after the gap, found by groups of eight
   logic [5:0] gap;
   logic gap_found;
+  logic [63:0] after;
+  logic [7:0] group_any;
+  logic [7:0] group_first;
+  logic [2:0] group_index;
+  logic [2:0] member_index [8];
+
+  assign after = {a_present[63:1], 1'b0};
 
   always_comb begin
-    gap = '0;
-    gap_found = 1'b0;
-    for (int i = 63; i >= 1; i--) begin
-      if (a_present[i]) begin
-        gap = 6'(i);
-        gap_found = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |after[8*g +: 8];
+      member_index[g] = '0;
+      for (int m = 7; m >= 0; m--) begin
+        if (after[8*g + m]) begin
+          member_index[g] = 3'(m);
+        end
+      end
+    end
+    group_first = group_any & ~(group_any - 8'd1);
+    group_index = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_first[g]) begin
+        group_index = group_index | 3'(g);
       end
     end
   end
+
+  assign gap_found = |group_any;
+  assign gap = {group_index, member_index[group_index]};
 
   // retries
   logic own_flush;
@@ -917,19 +966,26 @@ module pwe_reorder_control #(
       push_pointer <= '0;
       issue_pointer <= '0;
       commit_pointer <= '0;
+      queued <= '0;
+      unissued <= '0;
       epoch <= 1'b0;
     end else begin
       if (stream_push) begin
-        push_pointer <= push_pointer + 3'd1;
+        push_pointer <= push_pointer + 2'd1;
       end
       if (stream_commit) begin
-        commit_pointer <= commit_pointer + 3'd1;
+        commit_pointer <= commit_pointer + 2'd1;
       end
+      queued <= queued + 3'(stream_push) - 3'(stream_commit);
       if (stream_abort) begin
         issue_pointer <= commit_pointer;
+        unissued <= queued + 3'(stream_push);
         epoch <= !epoch;
-      end else if (issue && issue_stream) begin
-        issue_pointer <= issue_pointer + 3'd1;
+      end else begin
+        if (issue && issue_stream) begin
+          issue_pointer <= issue_pointer + 2'd1;
+        end
+        unissued <= unissued + 3'(stream_push) - 3'(issue && issue_stream);
       end
     end
   end
@@ -1094,7 +1150,9 @@ module pwe_reorder_control #(
   logic [CONTEXT_BITS-1:0] last_served;
   logic [CONTEXTS-1:0] above;
   logic [CONTEXTS-1:0] upper;
-  logic [CONTEXTS-1:0] pick;
+  logic [7:0] upper_lowest;
+  logic [7:0] any_lowest;
+  logic any_found;
   logic [CONTEXT_BITS-1:0] picked;
   logic nearly_full;
   logic oldest_valid;
@@ -1116,16 +1174,10 @@ module pwe_reorder_control #(
   end
 
   assign upper = requests & above;
-  assign pick = upper != '0 ? upper & ~(upper - CONTEXTS'(1)) : requests & ~(requests - CONTEXTS'(1));
-
-  always_comb begin
-    picked = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (pick[c]) begin
-        picked = picked | CONTEXT_BITS'(c);
-      end
-    end
-  end
+  assign upper_lowest = lowest(128'(upper));
+  assign any_lowest = lowest(128'(requests));
+  assign picked = CONTEXT_BITS'(upper_lowest[7] ? upper_lowest[6:0] : any_lowest[6:0]);
+  assign any_found = any_lowest[7];
 
   assign nearly_full = free_count < 9'(FRAME_CHUNKS);
 
@@ -1134,7 +1186,7 @@ module pwe_reorder_control #(
       candidate_valid <= 1'b0;
       last_served <= '0;
     end else if (!issue_phase) begin
-      candidate_valid <= requests != '0 || (nearly_full && oldest_valid);
+      candidate_valid <= any_found || (nearly_full && oldest_valid);
     end else if (issue && issue_service) begin
       candidate_valid <= 1'b0;
       last_served <= candidate;
@@ -1143,8 +1195,8 @@ module pwe_reorder_control #(
 
   always_ff @(posedge clk) begin
     if (!issue_phase) begin
-      candidate <= requests != '0 ? picked : oldest;
-      candidate_full <= requests == '0;
+      candidate <= any_found ? picked : oldest;
+      candidate_full <= !any_found;
     end
   end
 
