@@ -17,7 +17,6 @@ module pwe_reorder_context (
   input  logic [15:0] write_stamp,
 
   // gap timer
-  input  logic tick,
   input  logic [15:0] now,
   input  logic timeout_enable,
 
@@ -112,7 +111,8 @@ module pwe_reorder_context (
     end
   end
 
-  // gap timeout
+  // The deadline can lag the tick count by two cycles, so a gap times out in any cycle
+  // that meets it rather than only at the tick.
   logic timed_out;
 
   always_ff @(posedge clk) begin
@@ -120,7 +120,7 @@ module pwe_reorder_context (
       timed_out <= 1'b0;
     end else if (write_gap) begin
       timed_out <= 1'b0;
-    end else if (tick && timeout_enable && waiting && deadline == now) begin
+    end else if (timeout_enable && waiting && deadline == now) begin
       timed_out <= 1'b1;
     end
   end

@@ -156,17 +156,14 @@ module pwe_reorder_control #(
   // gap timer ticks, one every 64 cycles
   logic [5:0] prescaler;
   logic [15:0] now;
-  logic tick;
   logic [15:0] deadline;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescaler <= '0;
       now <= '0;
-      tick <= 1'b0;
     end else begin
       prescaler <= prescaler + 6'd1;
-      tick <= prescaler == 6'd63;
       if (prescaler == 6'd63) begin
         now <= now + 16'd1;
       end
@@ -233,7 +230,6 @@ module pwe_reorder_control #(
       .write_stale(write_stale),
       .write_deadline(write_deadline),
       .write_stamp(write_stamp),
-      .tick(tick),
       .now(now),
       .timeout_enable(timeout != 16'd0),
       .lookup(lookup),
