@@ -198,7 +198,14 @@ module pwe_reorder_buffer (
   logic output_clock;
   logic [255:0] bank_data;
 
-  assign output_enable = |output_select;
+  // its own flop, because the selects fan out to the whole bank mux
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_enable <= 1'b0;
+    end else begin
+      output_enable <= |capture_enable;
+    end
+  end
 
   always_comb begin
     bank_data = '0;

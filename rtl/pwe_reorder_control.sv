@@ -132,12 +132,10 @@ module pwe_reorder_control #(
     logic [15:0] group_any;
     logic [3:0] group;
     logic [2:0] member;
-    logic found;
     group_any = '0;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |bits[8*g +: 8];
     end
-    found = |group_any;
     group = '0;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
@@ -150,7 +148,7 @@ module pwe_reorder_control #(
         member = 3'(m);
       end
     end
-    lowest = {found, group, member};
+    lowest = {|group_any, group, member};
   endfunction
 
   // gap timer ticks, one every 64 cycles
@@ -604,38 +602,19 @@ module pwe_reorder_control #(
   assign beyond = !offset[15] && offset[15:6] != 10'd0;
   assign late = offset[15] && offset != 16'hffff;
 
-  // first frame after the gap, found by groups of eight
+  // first frame after the gap, found for both candidate states before the bypass picks one
   logic [5:0] gap;
   logic gap_found;
-  logic [63:0] after;
-  logic [7:0] group_any;
-  logic [7:0] group_first;
-  logic [2:0] group_index;
-  logic [2:0] member_index [8];
+  logic [7:0] read_gap;
+  logic [7:0] written_gap;
+  logic [1:0] gap_found_both;
 
-  assign after = {a_present[63:1], 1'b0};
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |after[8*g +: 8];
-      member_index[g] = '0;
-      for (int m = 7; m >= 0; m--) begin
-        if (after[8*g + m]) begin
-          member_index[g] = 3'(m);
-        end
-      end
-    end
-    group_first = group_any & ~(group_any - 8'd1);
-    group_index = '0;
-    for (int g = 0; g < 8; g++) begin
-      if (group_first[g]) begin
-        group_index = group_index | 3'(g);
-      end
-    end
-  end
-
-  assign gap_found = |group_any;
-  assign gap = {group_index, member_index[group_index]};
+  // slots of 64 never set index bit 6
+  assign read_gap = lowest({64'd0, y1_present[63:1], 1'b0});
+  assign written_gap = lowest({64'd0, write_present[63:1], 1'b0});
+  assign gap_found_both = {written_gap[7] || written_gap[6], read_gap[7] || read_gap[6]};
+  assign gap_found = wb_applies ? gap_found_both[1] : gap_found_both[0];
+  assign gap = wb_applies ? written_gap[5:0] : read_gap[5:0];
 
   // retries
   logic own_flush;
@@ -724,7 +703,7 @@ module pwe_reorder_control #(
     y2_late <= late;
     y2_gap <= gap;
     y2_gap_found <= gap_found;
-    y2_empties <= a_present[63:1] == 63'd0;
+    y2_empties <= wb_applies ? write_present[63:1] == 63'd0 : y1_present[63:1] == 63'd0;
     y2_own_flush <= own_flush;
     y2_free_valid <= y1_free_valid;
     y2_free <= y1_free;
