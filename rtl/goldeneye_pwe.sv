@@ -88,6 +88,7 @@ module goldeneye_pwe #(
   localparam int TM = 2;
 
   logic rst_sync_n;
+  logic rst_next_n;
   logic presetn_sync_n;
   logic sweep_done;
   logic block_ready;
@@ -102,14 +103,18 @@ module goldeneye_pwe #(
     .clk(clk),
     .rst_in_n(rst_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_sync_n)
+    .rst_out_n(rst_sync_n),
+    .rst_next_n(rst_next_n)
   );
 
   pwe_reset_sync u_preset_sync (
     .clk(pclk),
     .rst_in_n(presetn),
     .test_mode(test_mode),
-    .rst_out_n(presetn_sync_n)
+    .rst_out_n(presetn_sync_n),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_next_n()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // ready level for the control plane, low through the reset and the table sweep
@@ -176,10 +181,23 @@ module goldeneye_pwe #(
   assign edge_beat[TM].first = tm_user[0];
   assign edge_beat[TM].error = tm_user[1];
 
-  // tready falls with the synchronized reset itself, not an edge later
-  assign acc_in_tready = skid_in_ready[ACC] & rst_sync_n;
-  assign net_in_tready = skid_in_ready[NET] & rst_sync_n;
-  assign tm_in_tready = skid_in_ready[TM] & rst_sync_n;
+  // port ready registers
+  logic [2:0] port_valid;
+  logic [2:0] port_ready;
+
+  assign port_valid = {tm_in_tvalid, net_in_tvalid, acc_in_tvalid};
+
+  // These flops repeat the skid's own ready flop with the reset level of the coming edge folded in, so
+  // tready is low in every cycle the domain is in reset and no gate sits between the flop and the port.
+  for (genvar i = 0; i < 3; i++) begin : g_ready
+    always_ff @(posedge clk) begin
+      port_ready[i] <= edge_enable & rst_next_n & (edge_ready[i] | ~edge_valid[i] | (skid_in_ready[i] & ~port_valid[i]));
+    end
+  end
+
+  assign acc_in_tready = port_ready[ACC];
+  assign net_in_tready = port_ready[NET];
+  assign tm_in_tready = port_ready[TM];
 
   // whole-frame filters behind the input skids
   logic [2:0] unit_valid;
