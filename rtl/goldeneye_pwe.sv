@@ -65,9 +65,7 @@ module goldeneye_pwe #(
   // apb
   input logic [15:0] apb_paddr,
   input logic apb_psel,
-  // verilator lint_off UNUSEDSIGNAL
   input logic apb_penable,
-  // verilator lint_on UNUSEDSIGNAL
   input logic apb_pwrite,
   input logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
@@ -615,6 +613,7 @@ module goldeneye_pwe #(
     .rst_n(presetn_sync_n),
     .apb_paddr(apb_paddr),
     .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
     .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),

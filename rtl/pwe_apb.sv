@@ -5,6 +5,7 @@ module pwe_apb (
   // apb slave
   input logic [15:0] apb_paddr,
   input logic apb_psel,
+  input logic apb_penable,
   input logic apb_pwrite,
   input logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
@@ -37,6 +38,7 @@ module pwe_apb (
   logic ready_sync;
   logic busy_sync;
   logic ack_sync;
+  logic access;
   logic clear;
   logic issue;
 
@@ -48,9 +50,12 @@ module pwe_apb (
     .q({ready_sync, busy_sync, ack_sync})
   );
 
+  // transfers are taken in the access phase only
+  assign access = apb_psel & apb_penable;
+
   // an old access must be finished in clk before a new request rises
   assign clear = ~busy_sync & ~ack_sync;
-  assign issue = (state == IDLE) & apb_psel & ready_sync & clear;
+  assign issue = (state == IDLE) & access & ready_sync & clear;
 
   // access control
   always_ff @(posedge pclk) begin
@@ -74,7 +79,7 @@ module pwe_apb (
           end
         end
         IDLE: begin
-          if (apb_psel & ~ready_sync) begin
+          if (access & ~ready_sync) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= DONE;
