@@ -204,8 +204,8 @@ module pwe_slot_pointers #(
     if (newer_valid && newer_macro == s2_macro && newer_address == s2_address) begin
       base = newer_data;
     end
-    merged = base;
-    merged[8*s2_byte +: 8] = s2_chunk;
+    // a mask and shift, not an indexed part-select, which a netlist writer turns into a negative offset
+    merged = (base & ~(64'hff << 8*s2_byte)) | (64'(s2_chunk) << 8*s2_byte);
     pointer = base[8*s2_byte +: 8];
   end
 
