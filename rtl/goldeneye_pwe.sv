@@ -1,5 +1,5 @@
 module goldeneye_pwe #(
-  parameter int REORDER_CONTEXTS = 64
+  parameter int REORDER_CONTEXTS = 33
 ) (
   input logic clk,
   input logic rst_n,

@@ -81,7 +81,7 @@ package pwe_ref_model;
     logic [15:0] expected;
   } rx_context_t;
 
-  localparam int REORDER_CONTEXTS = 64;
+  localparam int REORDER_CONTEXTS = 33;
   localparam int REORDER_WINDOW = 64;
 
   // decapsulation outcome
