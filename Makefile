@@ -10,8 +10,11 @@ LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 
 all: place check-floorplan
 
+# the kit's cell models are read as they are; only warnings in the project's own files fail
 lint:
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module goldeneye_pwe $(LINT_FILES)
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module goldeneye_pwe \
+	  $(LINT_FILES) > build/lint.log 2>&1; status=$$?; cat build/lint.log; \
+	  [ $$status -eq 0 ] && ! grep -E '^%(Warning|Error)[^:]*: (rtl|tb)/' build/lint.log
 
 # the testbench and its mutants, as sign-off runs them
 bench:

@@ -43,7 +43,6 @@ module pwe_resolver_stream (
 
   localparam int BEATS = 12;
   localparam int FRAMES = 4;
-  localparam int JOBS = 2;
   localparam int DATA_BITS = $bits(pwe_pkg::beat_t);
 
   // input side
