@@ -12,7 +12,7 @@ all: place check-floorplan
 
 # the kit's cell models are read as they are; only warnings in the project's own files fail
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module goldeneye_pwe \
+	mkdir -p build && verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module goldeneye_pwe \
 	  $(LINT_FILES) > build/lint.log 2>&1; status=$$?; cat build/lint.log; \
 	  [ $$status -eq 0 ] && ! grep -E '^%(Warning|Error)[^:]*: (rtl|tb)/' build/lint.log
 
