@@ -68,7 +68,8 @@ floorplan: synth
 	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOOR_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 place: floorplan
-	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/picture.tcl,\
+	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
+	  flow/picture.tcl,\
 	  $(ORFS) do-place && \
 	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl && \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" DEF_FILE=$(PLACED_DEF) \

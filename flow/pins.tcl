@@ -69,9 +69,10 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-# spreads the ports evenly over the free tracks of one stretch of an edge. An edge is named by the side that
-# the block lies on: west and south are die edges, notch_x and notch_y the two edges of the notch
-proc spread_layer {names edge layer from to} {
+# spreads the ports evenly over the free tracks of one stretch of an edge, or over the first twice as many
+# free tracks as ports when packed. An edge is named by the side that the block lies on: west and south
+# are die edges, notch_x and notch_y the two edges of the notch
+proc spread_layer {names edge layer from to packed} {
   set grid [$::block findTrackGrid [$::tech findLayer $layer]]
   set keep_clear {}
   foreach strap $::straps {
@@ -112,6 +113,9 @@ proc spread_layer {names edge layer from to} {
     }
   }
   set count [llength $names]
+  if {$packed} {
+    set tracks [lrange $tracks 0 [expr {2 * $count - 1}]]
+  }
   if {[llength $tracks] < 2 * $count} {
     error "pins: $count ports need twice as many free $layer tracks from $from to $to on the $edge edge"
   }
@@ -136,30 +140,44 @@ proc spread_layer {names edge layer from to} {
   }
 }
 
+# a stream's tvalid and tready fan out over its whole skid buffer, so they take the middle of its pins
+proc stream {prefix} {
+  set controls [concat [ports ${prefix}tvalid] [ports ${prefix}tready]]
+  set data {}
+  foreach name [ports ${prefix}*] {
+    if {$name ni $controls} {
+      lappend data $name
+    }
+  }
+  set half [expr {[llength $data] / 2}]
+  return [concat [lrange $data 0 [expr {$half - 1}]] $controls [lrange $data $half end]]
+}
+
 # pins are dealt alternately to the layers given
-proc spread {names edge layers from to} {
+proc spread {names edge layers from to {packed 0}} {
   set count [llength $layers]
   for {set index 0} {$index < $count} {incr index} {
     set share {}
     for {set number $index} {$number < [llength $names]} {incr number $count} {
       lappend share [lindex $names $number]
     }
-    spread_layer $share $edge [lindex $layers $index] $from $to
+    spread_layer $share $edge [lindex $layers $index] $from $to $packed
   }
 }
 
 # west edge below the MAC table: APB and its clock and reset, then the main clock, test ports and access input
 set west [concat [ports apb_*] [ports pclk] [ports presetn] [ports clk] [ports rst_n] [ports scan_en] \
-  [ports test_mode] [ports scan_in*] [ports scan_out*] [ports acc_in_*]]
+  [ports test_mode] [ports scan_in*] [ports scan_out*] [stream acc_in_]]
 spread $west west M4 2.0 [expr {$west_top - 2.0}]
 
 # south edge: the resolver's outputs west of the encap, the traffic manager input below the encap
-spread [concat [ports tm_ac_out_*] [ports tm_pw_out_*]] south {M5 M7} 2.0 [expr {$encap_x - 2.0}]
-spread [ports tm_in_*] south {M5 M7} $encap_x $encap_right
+spread [concat [stream tm_ac_out_] [stream tm_pw_out_]] south {M5 M7} 2.0 [expr {$encap_x - 2.0}]
+spread [stream tm_in_] south {M5 M7} $encap_x $encap_right
 
 # notch: network input on its vertical edge, network output on the west end of its horizontal edge
-spread [ports net_in_*] notch_x M4 [expr {$notch_y + 2.0}] [expr {$height - 2.0}]
-spread [ports net_out_*] notch_y {M5 M7} [expr {$notch_x + 2.0}] [expr {($notch_x + $width) / 2.0}]
+spread [stream net_in_] notch_x M4 [expr {$notch_y + 2.0}] [expr {$height - 2.0}]
+# net_out is packed at the west end of the notch's horizontal edge, since its wires run over the buffer
+spread [stream net_out_] notch_y {M5 M7} [expr {$notch_x + 2.0}] [expr {($notch_x + $width) / 2.0}] 1
 
 set unplaced [ports *]
 foreach name $placed_pins {

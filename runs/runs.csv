@@ -6,3 +6,9 @@ synth-3,synthesis,-0.005,,,,,80408,notch-pins.rst
 place-3,detailed placement,-0.157,-12.8,-0.009,0.099,,86180,notch-pins.rst
 place-4,detailed placement,-0.300,-46.5,-0.007,0.099,,86473,macro-halo.rst
 place-5,detailed placement,-0.203,-14.4,-0.010,0.100,,86103,macro-halo.rst
+place-6,detailed placement,-0.356,-37.4,-0.023,0.097,,86101,placement-repair.rst
+place-7,detailed placement,0.020,0.0,-0.007,0.100,,86036,placement-repair.rst
+place-8,detailed placement,-0.039,-0.049,-0.007,0.096,,86055,placement-repair.rst
+place-9,detailed placement,0.023,0.0,-0.010,0.099,,86036,placement-repair.rst
+synth-10,synthesis,-0.025,,,,,78433,placement-repair.rst
+place-10,detailed placement,0.016,0.0,-0.008,0.100,,83966,placement-repair.rst
