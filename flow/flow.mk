@@ -22,6 +22,8 @@ CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
 WITHDRAWN_PATHS = rtl tb constraints flow tools signoff
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+KIT_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -81,3 +83,10 @@ check-floorplan: place
 	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" \
 	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# worst setup slack of the placement at the slow corner, held to signoff/pending
+.PHONY: check-slack
+check-slack: place
+	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
+	  CHECK_SDC=constraints/func.sdc CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_PENDING=signoff/pending \
+	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
