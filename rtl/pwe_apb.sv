@@ -88,8 +88,13 @@ module pwe_apb (
             state <= REQUEST;
           end
         end
+        // the master gives an access up at presetn, which reaches rst_n two edges late, so the request
+        // is dropped unanswered once the access phase is gone and its acknowledge cannot end the next access
         REQUEST: begin
-          if (~ready_sync) begin
+          if (~access) begin
+            req <= 1'b0;
+            state <= IDLE;
+          end else if (~ready_sync) begin
             req <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
