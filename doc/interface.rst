@@ -57,8 +57,7 @@ Each stream signal is timed to the ``clk`` edge. The budget is the part of the c
 outside the block takes, measured from the mean clock arrival at the block's port registers. An input
 may arrive up to that budget after the edge and must hold until the edge itself (minimum delay 0). An
 output is valid that budget before the next edge. Each input goes straight to a register of its skid
-buffer. Each output signal comes from a register, and each input ``tready`` from two registers
-through one AND gate, as described under Flow control.
+buffer, and each output signal, each input ``tready`` included, comes straight from a register.
 
 Stream rules
 ------------
@@ -138,9 +137,9 @@ own reset makes it skip the rest of a frame.
 Flow control
 ~~~~~~~~~~~~
 
-Each input ``tready`` is the AND of the skid buffer's registered ready and the synchronized reset
-``rst_sync_n``. The input skid buffers are held empty, with their ready at 0, through the reset and the
-MAC table's sweep. A source that holds
+Each input ``tready`` comes from a register of its own beside the skid buffer. It equals the skid
+buffer's ready while ``rst_sync_n`` is high and is 0 while ``rst_sync_n`` is low. The input skid buffers
+are held empty, with ``tready`` at 0, through the reset and the MAC table's sweep. A source that holds
 ``tvalid`` high moves one beat a cycle. When the path behind an input stalls, the input takes at most two
 more beats, and ``tready`` is low from the edge after its skid buffer fills. It rises one cycle after the
 skid buffer frees.
@@ -456,21 +455,28 @@ The slave is timed to the ``pclk`` edge with 4 ns of the 10-ns cycle outside the
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers. There is no ``PPROT`` and no
 ``PSTRB``, and each write writes a whole word.
 
-Each access is handed to ``clk``. The slave samples the setup phase at a ``pclk`` edge E0 and raises
-its request with the address, direction and data held. The ``clk`` side accepts the request at the third
-``clk`` edge after E0 and performs it at the fourth, well before E1, and raises its acknowledge. The
-acknowledge passes two ``pclk`` flops (E1, E2), ``apb_pready`` is set at E3 and is sampled by the master
-at E4.
+The slave takes a transfer only at a ``pclk`` edge that samples its access phase, and a setup phase
+alone starts nothing. ``apb_pready`` is set only in answer to a sampled access phase, so it is 1 only in
+an access-phase cycle, for one cycle a transfer.
+
+Each access is handed to ``clk``. The setup phase is sampled at a ``pclk`` edge E0 and the access phase
+at E1, where the slave raises its request with the address, direction and data held. The ``clk`` side
+accepts the request at the third ``clk`` edge after E1, performs it at the fourth and then raises its
+acknowledge, at most 2.9 ns after E1 and so before E2. The acknowledge passes two ``pclk`` flops (E2,
+E3), ``apb_pready`` is set at E4 and is sampled by the master at E5.
+
+An access that directly follows the previous one takes no longer. The previous request falls at its
+E4, and its acknowledge reads low in ``pclk`` after the setup edge of the next access, which is
+therefore handed over at its own E1.
 
 ============================================  =====================  ===========
 Access                                        pclk cycles            Wait states
 ============================================  =====================  ===========
-register access, previous access finished     5                      3
-register access right after the previous one  6                      4
-``TABLE_CMD``                                 5 and the owner's      3 or more
+register access                               6                      4
+``TABLE_CMD``                                 6 and the owner's      4 or more
                                               time, about one more
                                               per 14 ``clk`` cycles
-refused while ``block_ready`` reads low       2                      0
+refused while ``block_ready`` reads low       3                      1
 ============================================  =====================  ===========
 
 The ``block_ready`` level of the ``clk`` side reaches ``pclk`` through two flops, 2 to 3 ``pclk`` cycles
@@ -479,8 +485,8 @@ late.
 ================================================================  ==============  ==========================================
 Case                                                              Handed over     Response
 ================================================================  ==============  ==========================================
-``block_ready`` reads low at the setup phase or while waiting     no              ``apb_pslverr`` in the first access cycle,
-                                                                                  no effect
+``block_ready`` reads low at the access phase or while waiting    no              ``apb_pslverr`` from the edge that samples
+                                                                                  the access phase, no effect
 ``block_ready`` falls while the access is handed over             yes, abandoned  ``apb_pslverr`` at the edge after it reads
                                                                                   low, and the request is dropped
 address not in the map (also not a multiple of 4, counter 25 up)  yes             normal timing, ``apb_pslverr``, no effect
@@ -617,7 +623,7 @@ Counters
 Counter *i* counts the ``clk`` cycles in which event bit *i* is 1, which is one count an event. It
 changes 2 ``clk`` edges after the event, is 32 bits wide, wraps from 0xFFFFFFFF to 0, is reset to 0 by
 ``rst_n`` only and is not cleared by a read. A read returns the value at the ``clk`` cycle in which the
-access is performed, about 3 ``clk`` cycles after E0.
+access is performed, about 3 ``clk`` cycles after E1.
 
 ===  =========================  ==============================================================
 *i*  Event                      Counted once for each
@@ -695,13 +701,18 @@ Reset of ``pclk`` alone
 ``pclk`` edges are numbered from P0, the first edge that samples ``presetn`` low. The synchronized reset
 falls at P1, and at P2 the slave resets with ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and its
 request at 0. An access in progress at the APB ports is abandoned, and the master must start it again.
+The slave drops its request without an answer at the first edge that no longer samples the access
+phase, even before P2. An access already handed over still completes in ``clk``, so a write takes
+effect and the data of a read is discarded. Its acknowledge never completes a later access.
 
-When ``presetn`` rises, the slave leaves reset two ``pclk`` edges later, waits one full ``pclk`` cycle and
-then until the busy and acknowledge levels of the ``clk`` side both read low. An access offered in that
-time is held with ``apb_pready`` low and then handed over normally, and so is an access whose access
-phase was in progress when ``presetn`` fell and that the master keeps offering. With ``clk`` idle and
-``presetn`` rising just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed
-over at Q + 5 and ``apb_pready`` is sampled at Q + 9, 9 ``pclk`` cycles in all.
+When ``presetn`` rises, the slave leaves reset two ``pclk`` edges later, waits one full ``pclk`` cycle
+and then until the busy and acknowledge levels of the ``clk`` side both read low. An access offered in
+that time is held with ``apb_pready`` low and then handed over normally, and so is an access whose access
+phase was in progress when ``presetn`` fell and that the master keeps offering, unless ``apb_pready``
+answered it at P1 or earlier. If that access had been handed over before P2, it is performed a second
+time, so a write lands twice and a ``TABLE_CMD`` runs twice. With ``clk`` idle and ``presetn`` rising
+just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed over at Q + 5 and
+``apb_pready`` is sampled at Q + 9, 9 ``pclk`` cycles in all.
 
 Both resets
 ~~~~~~~~~~~

@@ -41,9 +41,11 @@ phase relation.
 Each reset passes through its own synchronizer (``pwe_reset_sync``), two flops in its own domain with no
 asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset falls
 at the second rising edge of its clock after the port falls, and rises at the second edge after the port
-rises. It is the only reset that any register, clock-gate enable, ``tready`` gate or SRAM write enable
-sees. Each register has a synchronous reset. In ``test_mode`` both synchronizers are bypassed and the
-reset ports drive their domains directly during scan.
+rises. It is the only reset that any register, clock-gate enable or SRAM write enable sees. Each
+register has a synchronous reset. The input ``tready`` registers also read the first synchronizer
+stage, which gives the level the synchronized reset takes at the next edge, so ``tready`` falls one edge
+ahead of the reset. In ``test_mode`` both synchronizers are bypassed and the reset ports drive
+their domains directly during scan.
 
 A reset port must stay low for at least two cycles of its clock. ``rst_n`` alone resets the data path,
 the register file and the counters, and sweeps the MAC table. ``presetn`` alone resets only the APB
@@ -54,8 +56,8 @@ Ports
 
 Six AXI4-Stream ports of 256 bits carry 32 bytes a cycle, and a 32-bit APB4 slave carries configuration,
 table access and counters. Each stream input goes straight to a register at the block edge, each output
-comes straight from a register, and each input ``tready`` comes from registers of a two-entry skid
-buffer (``pwe_skid``) through one AND gate. No combinational path crosses the block.
+comes straight from a register, and each input ``tready`` comes straight from a register beside its
+two-entry skid buffer (``pwe_skid``). No combinational path crosses the block.
 
 ==============  ====  =====================================================  ======================  ======
 Port prefix     Dir   Carries                                                Edge                    Budget
@@ -386,8 +388,13 @@ The handshake is built to survive a reset of either side alone.
 
 * A request counts only on its rising edge, and after its own reset the ``clk`` side waits until the
   request reads low, so an access never runs twice.
-* The ``clk`` side exports a busy level while it holds an access. After ``presetn`` the APB side sends no
-  request until busy and acknowledge both read low, so a late acknowledge never completes a new access.
+* The ``clk`` side exports a busy level from accepting a request until its acknowledge is low again.
+  After ``presetn`` the APB side sends no request until busy and acknowledge both read low, so a late
+  acknowledge never completes a new access.
+* The APB side answers only an access phase that it samples. When the master gives up an access, as it
+  does at ``presetn``, the APB side drops its request at the next edge without an answer. The
+  synchronized ``presetn`` reaches the slave two edges late, and the late acknowledge of that access
+  could otherwise end the master's next access.
 * The ready level is ``block_ready``. While it reads low the APB side refuses an access with PSLVERR
   without handing it over, and when it falls during an access already handed over, the APB side ends
   that access with PSLVERR and drops its request, so the bus never hangs.
@@ -396,8 +403,8 @@ The handshake is built to survive a reset of either side alone.
 for each ``EV_*`` bit. Each unit drives one-cycle pulses on its own event bits, and the top ORs them.
 
 The configuration reaches each unit as ``cfg``. The ``block_ready`` level is high when
-``rst_sync_n`` is high and the MAC table's sweep is done. It gates each input ``tready``, and the APB
-side sees it through a synchronizer as the ready level.
+``rst_sync_n`` is high and the MAC table's sweep is done, and it rises at the same edge as the input
+``tready``. The APB side sees it through a synchronizer as the ready level.
 
 An indirect table access drives one ``tbl_req_t`` to each unit that owns a table and holds it until
 the owner answers with a one-cycle ``tbl_ack`` and its read data. An owner ignores the table numbers it
