@@ -9,16 +9,19 @@ module pwe_reset_sync (
   // no asynchronous clear, so assertion is synchronized as well as release
   logic meta;
   logic stable;
+  logic held;
 
   always_ff @(posedge clk) begin
     meta <= rst_in_n;
     stable <= meta;
+    held <= stable;
   end
 
-  // scan bypass
-  assign rst_out_n = test_mode ? rst_in_n : stable;
+  // the level of the coming edge is taken from the synchronizer's output, not its first stage, which
+  // must feed nothing but the second
+  assign rst_next_n = test_mode ? rst_in_n : stable;
 
-  // level that rst_out_n takes after the coming edge
-  assign rst_next_n = test_mode ? rst_in_n : meta;
+  // scan bypass
+  assign rst_out_n = test_mode ? rst_in_n : held;
 
 endmodule

@@ -335,7 +335,7 @@ module goldeneye_pwe_tb;
     epoch++;
     reset_window = 1;
     reset_fall_cycle = cycle;
-    reset_block_cycle = cycle + 2;
+    reset_block_cycle = cycle + 3;
     no_accept_until = 64'h7fff_ffff_ffff_ffff;
     ac_board.make_optional();
     pw_board.make_optional();
@@ -386,7 +386,7 @@ module goldeneye_pwe_tb;
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
-    no_accept_until = cycle + 2 + 2048;
+    no_accept_until = cycle + 3 + 2048;
     tests.wait_block_ready();
 
     tests.run_test();

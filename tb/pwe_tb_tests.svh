@@ -121,7 +121,7 @@ class pwe_tests;
     repeat (low_cycles) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
-    no_accept_until = cycle + 2 + 2048;
+    no_accept_until = cycle + 3 + 2048;
   endtask
 
   // the apb side sees the block ready once an access ends without PSLVERR
