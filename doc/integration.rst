@@ -27,10 +27,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and may be driven asynchronously. Each is synchronized in its
-own domain for assertion and release, and must stay low for at least two cycles of its clock. The two
-resets may be applied in any order or alone. After ``rst_n`` the block sweeps its MAC table for 2,048
-cycles of ``clk`` (1.46 us) before any ``tready`` rises. In ``test_mode`` the synchronizers are bypassed
-and the ports drive the resets directly.
+own domain for assertion and release. ``rst_n`` must stay low for at least two cycles of ``clk``, and
+``presetn`` for at least three cycles of ``pclk``. The two resets may be applied in any order or alone.
+After ``rst_n`` the block sweeps its MAC table, and the input ``tready`` signals rise at the 2,052nd
+``clk`` edge after ``rst_n`` rises (1.46 us). In ``test_mode`` the synchronizers are bypassed and the
+ports drive the resets directly.
 
 Port timing
 -----------

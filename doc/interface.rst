@@ -21,9 +21,10 @@ Port           Width  Dir  Description
 ``scan_out``   16     out  scan chain outputs, clocked as ``scan_in``, low in the RTL
 =============  =====  ===  ===================================================================
 
-Each reset is synchronized in its own domain by two flops for assertion and release, and a reset port may
-change at any time. It must stay low for at least two cycles of its clock. In ``test_mode`` the
-synchronizers are bypassed and the reset ports drive their domains directly.
+Each reset is synchronized in its own domain by three flops for assertion and release, and a reset port
+may change at any time. ``rst_n`` must stay low for at least two cycles of ``clk``, and ``presetn`` for at
+least three cycles of ``pclk``. In ``test_mode`` the synchronizers are bypassed and the reset ports drive
+their domains directly.
 
 Stream ports
 ------------
@@ -669,13 +670,14 @@ The ``clk`` edges are numbered from A0, the first edge that samples ``rst_n`` lo
 Edge  What happens
 ====  ===================================================================================
 A0    the first synchronizer stage samples 0, and input beats can still be taken
-A1    ``rst_sync_n`` falls, input beats can still be taken at this edge, and each input
+A1    the second stage samples 0, and input beats can still be taken
+A2    ``rst_sync_n`` falls, input beats can still be taken at this edge, and each input
       ``tready`` is low right after it
-A2    every ``clk`` register resets, no input beat is taken from here on, and each output
-      ``tvalid`` is low. An output beat offered before A2 may still be taken at A2.
+A3    every ``clk`` register resets, no input beat is taken from here on, and each output
+      ``tvalid`` is low. An output beat offered before A3 may still be taken at A3.
 ====  ===================================================================================
 
-Input beats taken at A0 and A1 belong to frames that the reset drops. Frames in flight and frames in the
+Input beats taken at A0 to A2 belong to frames that the reset drops. Frames in flight and frames in the
 reorder buffer are dropped without a count, and an output frame cut by the reset is never ended. The next
 beat on that output has ``tuser[0]`` = 1, which tells the receiver to discard the fragment. Each register
 returns to its reset value, so ``forward_enable`` and ``learn_enable`` are 0 and each counter is 0. Every
@@ -684,9 +686,9 @@ lost. Its receive context still holds the values from when the context was taken
 through the stale run, a frame beyond the window or a sequence command.
 
 The ``clk`` edges of the release are numbered from R0, the first edge that samples ``rst_n`` high.
-``rst_sync_n`` rises at R1, and the registers leave reset at R2. The MAC table then writes each row of
-its eight macros to 0 in 2,048 cycles and raises its sweep-done level. With sweep-done rising right
-after edge S, each input ``tready`` and ``block_ready`` are high after edge S + 1, and the first input
+``rst_sync_n`` rises at R2, and the registers leave reset at R3. The MAC table then writes each row of
+its eight macros to 0 in 2,048 cycles and raises its sweep-done level right after edge S, which is
+R0 + 2,050. Each input ``tready`` and ``block_ready`` are high after edge S + 1, and the first input
 beat can be taken at edge S + 2. Each input then discards beats until a first beat.
 
 The MAC table is empty after the sweep, static entries included. The receive and transmit contexts,
@@ -699,20 +701,25 @@ Reset of ``pclk`` alone
 
 ``presetn`` resets only the APB slave. Traffic, registers, tables and counters are not disturbed. The
 ``pclk`` edges are numbered from P0, the first edge that samples ``presetn`` low. The synchronized reset
-falls at P1, and at P2 the slave resets with ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and its
+falls at P2, and at P3 the slave resets with ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and its
 request at 0. An access in progress at the APB ports is abandoned, and the master must start it again.
 The slave drops its request without an answer at the first edge that no longer samples the access
-phase, even before P2. An access already handed over still completes in ``clk``, so a write takes
+phase, even before P3. An access already handed over still completes in ``clk``, so a write takes
 effect and the data of a read is discarded. Its acknowledge never completes a later access.
 
-When ``presetn`` rises, the slave leaves reset two ``pclk`` edges later, waits one full ``pclk`` cycle
+When ``presetn`` rises, the slave leaves reset three ``pclk`` edges later, waits one full ``pclk`` cycle
 and then until the busy and acknowledge levels of the ``clk`` side both read low. An access offered in
 that time is held with ``apb_pready`` low and then handed over normally, and so is an access whose access
 phase was in progress when ``presetn`` fell and that the master keeps offering, unless ``apb_pready``
-answered it at P1 or earlier. If that access had been handed over before P2, it is performed a second
+answered it at P2 or earlier. If that access had been handed over before P3, it is performed a second
 time, so a write lands twice and a ``TABLE_CMD`` runs twice. With ``clk`` idle and ``presetn`` rising
-just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed over at Q + 5 and
-``apb_pready`` is sampled at Q + 9, 9 ``pclk`` cycles in all.
+just after ``pclk`` edge Q, an access whose setup phase is sampled at Q + 1 is handed over at Q + 6 and
+``apb_pready`` is sampled at Q + 10, 10 ``pclk`` cycles in all.
+
+An access offered at once after the release is handed over only once if ``presetn`` was sampled low at
+two edges at least, which a pulse of three ``pclk`` cycles ensures. If it was sampled low at P0 alone, an
+access whose setup phase is sampled at P0 + 1 is handed over at P2, dropped at P3 and handed over again
+after the release, so a write lands twice.
 
 Both resets
 ~~~~~~~~~~~

@@ -38,18 +38,22 @@ Clocks and resets
 which hands each access to ``clk`` through a four-phase request and acknowledge. The two clocks have no
 phase relation.
 
-Each reset passes through its own synchronizer (``pwe_reset_sync``), two flops in its own domain with no
-asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset falls
-at the second rising edge of its clock after the port falls, and rises at the second edge after the port
-rises. It is the only reset that any register, clock-gate enable or SRAM write enable sees. Each
-register has a synchronous reset. The input ``tready`` registers also read the first synchronizer
-stage, which gives the level the synchronized reset takes at the next edge, so ``tready`` falls one edge
-ahead of the reset. In ``test_mode`` both synchronizers are bypassed and the reset ports drive
-their domains directly during scan.
+Each reset passes through its own synchronizer (``pwe_reset_sync``), three flops in its own domain with no
+asynchronous clear. Assertion is therefore synchronized as well as release. The synchronized reset is the
+third flop, so it falls at the third rising edge of its clock after the port falls and rises at the third
+edge after the port rises. It is the only reset that any register, clock-gate enable or SRAM write enable
+sees. Each register has a synchronous reset. The input ``tready`` registers also read the second stage,
+which gives the level the synchronized reset takes at the next edge. ``tready`` therefore falls at the
+same edge as the synchronized reset and is already low at the edge at which the registers reset. The
+first stage feeds nothing but the second. In ``test_mode`` both synchronizers are bypassed and the reset
+ports drive their domains directly during scan.
 
-A reset port must stay low for at least two cycles of its clock. ``rst_n`` alone resets the data path,
-the register file and the counters, and sweeps the MAC table. ``presetn`` alone resets only the APB
-slave. What each of them does at the ports is given in Goldeneye-PWE interface, section Resets.
+``rst_n`` must stay low for at least two cycles of ``clk``. ``presetn`` must stay low for at least three
+cycles of ``pclk``, because the first access after it can have its access phase at the second edge after
+``presetn`` rises, and the slave is still in reset at that edge only if ``presetn`` was sampled low at two
+edges. ``rst_n`` alone resets the data path, the register file and the counters, and sweeps the MAC
+table. ``presetn`` alone resets only the APB slave. What each of them does at the ports is given in
+Goldeneye-PWE interface, section Resets.
 
 Ports
 -----
@@ -393,7 +397,7 @@ The handshake is built to survive a reset of either side alone.
   acknowledge never completes a new access.
 * The APB side answers only an access phase that it samples. When the master gives up an access, as it
   does at ``presetn``, the APB side drops its request at the next edge without an answer. The
-  synchronized ``presetn`` reaches the slave two edges late, and the late acknowledge of that access
+  synchronized ``presetn`` reaches the slave three edges late, and the late acknowledge of that access
   could otherwise end the master's next access.
 * The ready level is ``block_ready``. While it reads low the APB side refuses an access with PSLVERR
   without handing it over, and when it falls during an access already handed over, the APB side ends
