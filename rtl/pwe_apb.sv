@@ -88,7 +88,7 @@ module pwe_apb (
             state <= REQUEST;
           end
         end
-        // the master gives an access up at presetn, which reaches rst_n two edges late, so the request
+        // the master gives an access up at presetn, which reaches rst_n three edges late, so the request
         // is dropped unanswered once the access phase is gone and its acknowledge cannot end the next access
         REQUEST: begin
           if (~access) begin
