@@ -23,6 +23,10 @@ bench:
 model:
 	$(MAKE) -C model
 
+# latency benches of the reorder buffer and the MAC lookup on the RTL
+unit:
+	$(MAKE) -C tests/unit latency
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
