@@ -83,6 +83,8 @@
     "plusargs": [
       "+test=workload",
       "+test=reorder",
+      "+test=buffer",
+      "+test=contexts",
       "+test=encap",
       "+test=mac",
       "+test=errors",

@@ -279,6 +279,17 @@ module goldeneye_pwe_tb;
   // set when presetn cuts an apb access short
   bit apb_aborted;
 
+  // read data only with apb_pready on a read, an error only with apb_pready
+  always @(posedge pclk)
+    if (pcycle > 12) begin
+      if (!apb_pready && apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata %h without apb_pready at pclk %0d", apb_prdata, pcycle));
+      if (apb_pready && (apb_pwrite || apb_pslverr) && apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata %h on a write or an error at pclk %0d", apb_prdata, pcycle));
+      if (apb_pslverr && !apb_pready)
+        fail($sformatf("apb_pslverr without apb_pready at pclk %0d", pcycle));
+    end
+
   // model and scoreboards
   pwe_model model = new();
   scoreboard ac_board = new("tm_ac_out", 40);

@@ -565,7 +565,7 @@ package pwe_ref_model;
     endfunction
 
     // the gap timer or a full buffer skips to the next buffered frame
-    function void skip_gap(int pw, longint at, ref ref_frame out[$]);
+    function void skip_gap(int pw, longint at, ref ref_frame out[$], input int event_bit = pwe_pkg::EV_REORDER_TIMEOUT);
       reorder_context r;
       int nearest = 65535;
       logic [15:0] number;
@@ -578,7 +578,7 @@ package pwe_ref_model;
           number = 16'(n);
         end
       r.expected = number;
-      count(pwe_pkg::EV_REORDER_TIMEOUT);
+      count(event_bit);
       release_ready(pw, at, out);
     endfunction
 

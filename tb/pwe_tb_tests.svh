@@ -797,6 +797,7 @@ class pwe_tests;
     check_event(pwe_pkg::EV_REORDER_RESYNC, "resynchronizations");
     check_event(pwe_pkg::EV_REORDER_TIMEOUT, "timeouts");
     check_event(pwe_pkg::EV_REORDER_NO_CONTEXT, "no context");
+    check_event(pwe_pkg::EV_REORDER_FULL_SKIP, "nearly-full skips");
     check_event(pwe_pkg::EV_REORDER_ERROR_DROP, "reorder error drops");
   endtask
 
@@ -1005,6 +1006,201 @@ class pwe_tests;
       send_network(pw_frame(102, 1, inner_frame(3, 64), 0));
     end
     wait_quiet();
+    check_reorder_counters();
+  endtask
+
+  // an inner frame of 1,478 bytes fills 47 words, or 6 chunks, so 32 of them leave exactly 64 chunks free
+  localparam int FILL_LENGTH = 1478;
+  localparam int FILL_FRAMES = 32;
+
+  task send_fill(input int pw, input logic [15:0] first, input int count);
+    for (int k = 0; k < count; k++)
+      send_pw(pw, first + 16'(k), FILL_LENGTH);
+  endtask
+
+  // until net_in holds this many frames, the first of them begun when started is set
+  task wait_network_pending(input int frames, input bit started = 0, input int limit = 20000);
+    int waited = 0;
+    while ((net_source.pending() > frames || (started && !net_source.mid_frame())) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("net_in still holds %0d frames", net_source.pending()));
+  endtask
+
+  // The skip can release frames before the last beat of the frame that filled the buffer, so the
+  // model takes it while that frame is on the wire.
+  task expect_full_skip(input int pw);
+    ref_frame out[$];
+    model.skip_gap(pw, cycle, out, pwe_pkg::EV_REORDER_FULL_SKIP);
+    expect_all(pw_board, out);
+  endtask
+
+  task check_full_skips(input string what);
+    check_event(pwe_pkg::EV_REORDER_FULL_SKIP, what);
+  endtask
+
+  // buffer nearly full: admission at 64 free chunks, the nearly-full skip, a frame cut short
+  task test_buffer();
+    setup_network(0, 8);
+    set_ready(100);
+
+    phase("32 frames of six chunks behind a gap leave 64 chunks free, and nothing is skipped");
+    set_rx_sequence(1, 1000);
+    send_fill(1, 1002, FILL_FRAMES);
+    wait_quiet();
+    wait_clk(400);
+    check_full_skips("no skip with 64 chunks free");
+    check_rx_context(1, "with the buffer at 64 free chunks");
+
+    phase("one frame more and then the frame after the gap: a nearly-full skip, and the late frame is stale");
+    send_pw(1, 16'(1002 + FILL_FRAMES), FILL_LENGTH);
+    send_pw(1, 1001, 8978);
+    wait_network_pending(2, 1);
+    expect_full_skip(1);
+    wait_quiet();
+    check_full_skips("one skip");
+    check_rx_context(1, "after the nearly-full skip");
+
+    phase("the same fill again waits nowhere and skips nothing, so no chunk leaked");
+    begin
+      logic [15:0] e = model.rx_contexts[1].expected;
+      send_fill(1, e + 16'd2, FILL_FRAMES);
+      wait_quiet();
+      wait_clk(400);
+      check_full_skips("no skip on the second fill");
+      send_pw(1, e);
+      send_pw(1, e + 16'd1);
+      wait_quiet();
+      check_rx_context(1, "after the second fill");
+    end
+
+    phase("a frame longer than 16,384 bytes after the gap is cut where the buffer runs out and dropped");
+    begin
+      logic [15:0] e = model.rx_contexts[1].expected;
+      send_fill(1, e + 16'd2, FILL_FRAMES);
+      send_pw(1, e + 16'd1, 18000);
+      wait_network_pending(0);
+      wait_clk(2);
+      model.reorder[1].slots[e + 16'd1].error = 1;
+      expect_full_skip(1);
+      wait_quiet();
+      send_pw(1, e);
+      wait_quiet();
+      check_full_skips("a skip after the cut frame");
+      check_rx_context(1, "after a cut frame");
+    end
+
+    phase("the context taken longest ago skips, not the one with the lowest number");
+    send_pw(2, 3);
+    wait_quiet();
+    wait_clk(200);
+    send_fill(3, 3, FILL_FRAMES / 2);
+    send_pw(2, 1);
+    send_pw(2, 2);
+    wait_quiet();
+    wait_clk(200);
+    send_fill(4, 3, FILL_FRAMES / 2);
+    wait_quiet();
+    wait_clk(400);
+    check_full_skips("no skip with two contexts at 64 free chunks");
+    send_pw(4, 16'(3 + FILL_FRAMES / 2), FILL_LENGTH);
+    wait_network_pending(1, 1);
+    expect_full_skip(3);
+    wait_quiet();
+    send_pw(3, 2);
+    send_pw(3, 16'(3 + FILL_FRAMES / 2));
+    send_pw(4, 1);
+    send_pw(4, 2);
+    wait_quiet();
+    check_full_skips("one skip of the older context");
+    for (int pw = 1; pw < 5; pw++)
+      check_rx_context(pw, "after the buffer tests");
+    check_reorder_counters();
+  endtask
+
+  // in each context macro, the entry whose low eight bits are all ones and the eight that lack one of them
+  function void macro_neighbours(output int pws[$]);
+    pws.delete();
+    for (int m = 0; m < 4; m++) begin
+      pws.push_back(256 * m + 255);
+      for (int k = 0; k < 8; k++)
+        pws.push_back(256 * m + (255 ^ (1 << k)));
+    end
+  endfunction
+
+  // context memories by address, the gap timer of every context, and the second slot-pointer macro
+  task test_contexts();
+    int pws[$];
+    int first = 20;
+    int last = 20 + REORDER_CONTEXTS - 1;
+    macro_neighbours(pws);
+    setup_network(first, REORDER_CONTEXTS);
+    set_template(0, template_mpls(0, 0));
+    set_ready(100);
+
+    phase("receive and transmit contexts whose addresses differ in one bit keep their own words");
+    foreach (pws[i]) begin
+      bit all_ones = pws[i] % 256 == 255;
+      set_rx_context(pws[i], rx_entry(1, all_ones, all_ones, 1, 1));
+      set_tx_new(pws[i], tx_entry(0, 0, all_ones, all_ones, 0, 0, 20'h30000 + 20'(pws[i])));
+    end
+    foreach (pws[i]) begin
+      send_pw(pws[i], 1, 60 + i);
+      send_transmit(pws[i], ethernet(48'h0200_0000_0500 + 48'(i), 48'h0200_0000_1000, 60 + i));
+    end
+    wait_quiet();
+    foreach (pws[i])
+      if (pws[i] % 256 == 255) begin
+        check_rx_context(pws[i], "after one frame");
+        check_tx_sequence(pws[i]);
+      end
+
+    phase("every context waits on a gap, and each gap is skipped 7 to 8 ticks after it began");
+    begin
+      longint start;
+      longint sent;
+      longint matched;
+      set_reorder_timeout(8);
+      start = cycle;
+      for (int pw = first; pw <= last; pw++)
+        send_pw(pw, 2);
+      wait_sources_idle();
+      sent = cycle;
+      for (int pw = first; pw <= last; pw++) begin
+        ref_frame out[$];
+        model.skip_gap(pw, cycle, out);
+        expect_all(pw_board, out);
+      end
+      matched = pw_board.matched;
+      wait_clk(int'(start + 7 * 64 - cycle));
+      if (pw_board.matched != matched)
+        fail($sformatf("%0d frames released within 7 ticks of their gap", pw_board.matched - matched));
+      wait_clk(int'(sent + 8 * 64 + 100 - cycle));
+      if (pw_board.outstanding() != 0)
+        fail($sformatf("%0d gaps not skipped within 8 ticks", pw_board.outstanding()));
+      wait_quiet();
+      set_reorder_timeout(0);
+    end
+
+    // The first round writes the second macro an even number of cycles before the read, and the
+    // second, with the write queued behind another, an odd number.
+    phase("a slot-pointer write to the second macro, then a release from the first at the same word");
+    for (int round = 0; round < 2; round++) begin
+      for (int pw = first; pw < last - round; pw++)
+        send_pw(pw, model.rx_contexts[pw].expected + 16'd1);
+      wait_quiet();
+      for (int pw = last - round; pw <= last; pw++)
+        send_pw(pw, model.rx_contexts[pw].expected + 16'd1);
+      send_pw(first, model.rx_contexts[first].expected);
+      wait_quiet();
+      for (int pw = first + 1; pw <= last; pw++)
+        send_pw(pw, model.rx_contexts[pw].expected);
+      wait_quiet();
+    end
+    for (int pw = first; pw <= last; pw++)
+      check_rx_context(pw, "after the context tests");
     check_reorder_counters();
   endtask
 
@@ -1337,8 +1533,24 @@ class pwe_tests;
     phase("a reset asserted just before a clock edge leaves every table as it was");
     read_tables(4, before_words);
     set_mac(1, mac_row({8'd1, 48'h0200_1111_2222}, 1), mac_entry(1, 48'h0200_1111_2222, {1'b0, 10'd9}, 1));
-    clk_reset(3, 1);
+    fork
+      clk_reset(3, 1);
+      begin
+        wait (rst_n === 1'b0);
+        wait_clk(3);
+        send_access(1, 1, ethernet(access_station(2), access_station(1), 30));
+        send_network(pw_frame(2, model.rx_contexts[2].expected, inner_frame(2, 40)));
+        send_transmit(3, ethernet(network_station(3), access_station(1), 30));
+      end
+    join
     wait_block_ready();
+
+    phase("frames offered through the reset and the sweep are taken once and dropped while disabled");
+    wait_sources_idle();
+    wait_clk(40);
+    check_event(pwe_pkg::EV_ACC_DISABLED_DROP, "access frames offered through the sweep");
+    check_event(pwe_pkg::EV_NET_DISABLED_DROP, "network frames offered through the sweep");
+    check_event(pwe_pkg::EV_TM_DISABLED_DROP, "transmit frames offered through the sweep");
     read_tables(4, after_words);
     foreach (before_words[i])
       if (before_words[i] !== after_words[i])
@@ -1589,6 +1801,8 @@ class pwe_tests;
       "encap": test_encap();
       "mac": test_mac();
       "reorder": test_reorder();
+      "buffer": test_buffer();
+      "contexts": test_contexts();
       "workload": test_workload();
       "errors": test_errors();
       "reset_traffic": test_reset_traffic();
