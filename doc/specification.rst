@@ -20,7 +20,7 @@ Names
 Item                  Name
 ====================  ============================================================================
 Top module            ``goldeneye_pwe``, one flat level
-Sizing parameter      ``REORDER_CONTEXTS``, 16 to 96, planned 64
+Sizing parameter      ``REORDER_CONTEXTS``, 16 to 96, planned 64, set to 33
 Main clock and reset  ``clk`` (711.1 ps), ``rst_n`` (active low)
 APB clock and reset   ``pclk`` (10 ns, asynchronous to ``clk``), ``presetn`` (active low)
 Synchronized resets   ``rst_sync_n`` in ``clk``, ``presetn_sync_n`` in ``pclk``
@@ -560,10 +560,13 @@ twice its estimate, because the estimate left out the read multiplexers of the f
 state of each stream. The MAC table, the learn engine and the access receive unit take about 5,600
 cells together, within their estimate.
 
-The first synthesis of the whole block at 64 contexts gave 121,852 cells, 42,328 of them registers, in
-20,362 um2. That is 35,900 cells above the target, or 60 contexts at 600 cells each, which would put the
-parameter below its range. At 16 contexts the count would be about 121,852 - 48 x 600 = 93,000, within
-what one sign-off level takes on ASAP7. The first placement kept 64 contexts.
+The first synthesis of the whole block at 64 contexts gave 121,262 cells, 42,337 of them registers. A
+context costs about 330 cells, and the rest of the block about 82,500, because each register of the
+kit's scan flop brings an inverter and the frame holding and skid buffers are larger than estimated.
+The nearest count to 86,000 would come at 16 contexts, but below 33 contexts a single slot-pointer macro
+holds every context and the block would lose one of its 42 macros. ``REORDER_CONTEXTS`` is therefore 33,
+which keeps two slot-pointer macros and gave 93,805 cells at synthesis. The run record of the sizing
+parameter gives the counts.
 
 Hazards
 -------

@@ -12,3 +12,4 @@ place-8,detailed placement,-0.039,-0.049,-0.007,0.096,,86055,placement-repair.rs
 place-9,detailed placement,0.023,0.0,-0.010,0.099,,86036,placement-repair.rst
 synth-10,synthesis,-0.025,,,,,78433,placement-repair.rst
 place-10,detailed placement,0.016,0.0,-0.008,0.100,,83966,placement-repair.rst
+sizing,synthesis at 16/33/64 contexts,,,,,,,sizing-parameter.rst
