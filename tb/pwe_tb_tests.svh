@@ -141,18 +141,6 @@ class pwe_tests;
     reset_window = 0;
   endtask
 
-  task apb_reset(input int low_pclk);
-    @(posedge pclk);
-    #(pclk_period_ns * 0.3);
-    presetn = 1'b0;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    repeat (low_pclk) @(posedge pclk);
-    #(pclk_period_ns * 0.4);
-    presetn = 1'b1;
-  endtask
-
-
   // configuration through the register map, mirrored in the model
   task set_ctrl(input bit forward, input bit learn);
     reg_write(16'h0004, {30'd0, learn, forward});
@@ -1013,6 +1001,9 @@ class pwe_tests;
   localparam int FILL_LENGTH = 1478;
   localparam int FILL_FRAMES = 32;
 
+  // the context that the rounds at two phases of the tick count give to the older pseudowire
+  localparam int OLDER_CONTEXT = 23;
+
   task send_fill(input int pw, input logic [15:0] first, input int count);
     for (int k = 0; k < count; k++)
       send_pw(pw, first + 16'(k), FILL_LENGTH);
@@ -1043,7 +1034,9 @@ class pwe_tests;
 
   // buffer nearly full: admission at 64 free chunks, the nearly-full skip, a frame cut short
   task test_buffer();
-    setup_network(0, 8);
+    setup_network(0, 10 + OLDER_CONTEXT);
+    for (int pw = 40; pw < 43; pw++)
+      set_rx_context(pw, rx_entry(1, 1, 1, 1, 1));
     set_ready(100);
 
     phase("32 frames of six chunks behind a gap leave 64 chunks free, and nothing is skipped");
@@ -1115,8 +1108,45 @@ class pwe_tests;
     send_pw(4, 2);
     wait_quiet();
     check_full_skips("one skip of the older context");
+
+    // The tick count moves every 64 cycles, so rounds 256 cycles apart take their contexts at
+    // ticks that differ in bit 2.
+    phase("two contexts taken two ticks apart at two phases of the tick count: the older one skips");
+    for (int round = 0; round < 2; round++) begin
+      int older = 40;
+      int younger = 41;
+      int filler = 42;
+      logic [15:0] e_older = model.rx_contexts[older].expected;
+      logic [15:0] e_younger = model.rx_contexts[younger].expected;
+      logic [15:0] e_filler = model.rx_contexts[filler].expected;
+      for (int pw = 10; pw < 10 + OLDER_CONTEXT; pw++)
+        send_pw(pw, model.rx_contexts[pw].expected + 16'd1);
+      wait_quiet();
+      while (cycle % 512 != 256 * round)
+        @(posedge clk);
+      for (int k = 1; k <= 6; k++)
+        send_pw(older, e_older + 16'(k), 200);
+      wait_clk(128);
+      for (int k = 1; k <= 6; k++)
+        send_pw(younger, e_younger + 16'(k), 200);
+      for (int pw = 10; pw < 10 + OLDER_CONTEXT; pw++)
+        send_pw(pw, model.rx_contexts[pw].expected);
+      send_fill(filler, e_filler + 16'd1, FILL_FRAMES - 2);
+      wait_quiet();
+      wait_clk(400);
+      send_pw(filler, e_filler + 16'(FILL_FRAMES - 1), 100);
+      wait_network_pending(1, 1);
+      expect_full_skip(older);
+      wait_quiet();
+      send_pw(younger, e_younger);
+      send_pw(filler, e_filler);
+      wait_quiet();
+    end
+    check_full_skips("one skip in each round");
     for (int pw = 1; pw < 5; pw++)
       check_rx_context(pw, "after the buffer tests");
+    for (int pw = 40; pw < 43; pw++)
+      check_rx_context(pw, "after the rounds at two phases");
     check_reorder_counters();
   endtask
 
@@ -1627,7 +1657,7 @@ class pwe_tests;
           presetn = 1'b0;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
-          repeat (1 + trial / 3) @(posedge pclk);
+          repeat (3 + trial / 3) @(posedge pclk);
           #(pclk_period_ns * 0.4);
           presetn = 1'b1;
         end
@@ -1653,7 +1683,7 @@ class pwe_tests;
           presetn = 1'b0;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
-          @(posedge pclk);
+          repeat (3) @(posedge pclk);
           #(pclk_period_ns * 0.4);
           presetn = 1'b1;
         end
