@@ -632,6 +632,12 @@ class pwe_tests;
       send_access(52, 1, ethernet(old, c, 64));
       send_access(52, 1, ethernet(young, c, 64));
     end
+
+    phase("ageing every third cycle, with steps that fall due while an update runs");
+    settle();
+    reg_write(16'h0010, 3);
+    wait_clk(200);
+    reg_write(16'h0010, 0);
   endtask
 
   // receive contexts
@@ -925,6 +931,23 @@ class pwe_tests;
     check_rx_context(14, "after an errored frame beyond the window");
     check_rx_context(17, "after a sequence command");
 
+    phase("frames of one word buffered and released");
+    send_pw(18, 3, 20);
+    send_pw(18, 4, 14);
+    send_pw(18, 2, 32);
+    send_pw(18, 1, 20);
+    wait_quiet();
+
+    phase("a second sequence command waits while the first one's flush runs");
+    for (int k = 2; k < 32; k++)
+      send_pw(19, 16'(k), 1478);
+    wait_quiet();
+    set_rx_sequence(19, 100);
+    set_rx_sequence(19, 200);
+    send_pw(19, 200);
+    wait_quiet();
+    check_rx_context(19, "after two sequence commands");
+
     phase("every context busy, then a pseudowire without one loses a frame");
     for (int pw = 20; pw < 20 + REORDER_CONTEXTS; pw++)
       send_pw(pw, 2, 64 + pw);
@@ -989,6 +1012,8 @@ class pwe_tests;
       send_network(b);
       b = pw_frame(2, 11, inner_frame(2, 8), 0);
       send_network(b);
+      b = pw_frame(2, 11, inner_frame(2, 12), 0);
+      send_network(b);
       send_network(pw_frame(1100, 1, inner_frame(3, 64), 0));
       set_rx_config(102, rx_entry(0, 1, 1, 1, 1));
       send_network(pw_frame(102, 1, inner_frame(3, 64), 0));
@@ -1001,8 +1026,8 @@ class pwe_tests;
   localparam int FILL_LENGTH = 1478;
   localparam int FILL_FRAMES = 32;
 
-  // the context that the rounds at two phases of the tick count give to the older pseudowire
-  localparam int OLDER_CONTEXT = 23;
+  // the contexts that the rounds give to the older pseudowire
+  localparam int OLDER_CONTEXTS [3] = '{23, 23, REORDER_CONTEXTS - 1};
 
   task send_fill(input int pw, input logic [15:0] first, input int count);
     for (int k = 0; k < count; k++)
@@ -1034,8 +1059,8 @@ class pwe_tests;
 
   // buffer nearly full: admission at 64 free chunks, the nearly-full skip, a frame cut short
   task test_buffer();
-    setup_network(0, 10 + OLDER_CONTEXT);
-    for (int pw = 40; pw < 43; pw++)
+    setup_network(0, 10 + REORDER_CONTEXTS);
+    for (int pw = 60; pw < 63; pw++)
       set_rx_context(pw, rx_entry(1, 1, 1, 1, 1));
     set_ready(100);
 
@@ -1109,32 +1134,38 @@ class pwe_tests;
     wait_quiet();
     check_full_skips("one skip of the older context");
 
-    // The tick count moves every 64 cycles, so rounds 256 cycles apart take their contexts at
-    // ticks that differ in bit 2.
-    phase("two contexts taken two ticks apart at two phases of the tick count: the older one skips");
-    for (int round = 0; round < 2; round++) begin
-      int older = 40;
-      int younger = 41;
-      int filler = 42;
+    // The tick count moves every 64 cycles, so the first two rounds, 256 cycles apart, take the
+    // older context at ticks that differ in bit 2, two ticks before the younger. The last round gives
+    // it the last context. Each pseudowire holds twelve frames of one chunk, so a skip frees a chunk
+    // before its context empties and a second context is never skipped.
+    phase("two contexts taken two or three ticks apart, at two phases of the tick count and at the last context: the older one skips");
+    for (int round = 0; round < 3; round++) begin
+      int older = 60;
+      int younger = 61;
+      int filler = 62;
       logic [15:0] e_older = model.rx_contexts[older].expected;
       logic [15:0] e_younger = model.rx_contexts[younger].expected;
       logic [15:0] e_filler = model.rx_contexts[filler].expected;
-      for (int pw = 10; pw < 10 + OLDER_CONTEXT; pw++)
+      for (int pw = 10; pw < 10 + OLDER_CONTEXTS[round]; pw++)
         send_pw(pw, model.rx_contexts[pw].expected + 16'd1);
       wait_quiet();
-      while (cycle % 512 != 256 * round)
+      while (cycle % 512 != 256 * (round % 2))
         @(posedge clk);
-      for (int k = 1; k <= 6; k++)
+      for (int k = 1; k <= 12; k++)
         send_pw(older, e_older + 16'(k), 200);
+      if (round == 2)
+        for (int pw = 10; pw < 10 + OLDER_CONTEXTS[round]; pw++)
+          send_pw(pw, model.rx_contexts[pw].expected);
       wait_clk(128);
-      for (int k = 1; k <= 6; k++)
+      for (int k = 1; k <= 12; k++)
         send_pw(younger, e_younger + 16'(k), 200);
-      for (int pw = 10; pw < 10 + OLDER_CONTEXT; pw++)
-        send_pw(pw, model.rx_contexts[pw].expected);
-      send_fill(filler, e_filler + 16'd1, FILL_FRAMES - 2);
+      if (round != 2)
+        for (int pw = 10; pw < 10 + OLDER_CONTEXTS[round]; pw++)
+          send_pw(pw, model.rx_contexts[pw].expected);
+      send_fill(filler, e_filler + 16'd1, FILL_FRAMES - 4);
       wait_quiet();
       wait_clk(400);
-      send_pw(filler, e_filler + 16'(FILL_FRAMES - 1), 100);
+      send_pw(filler, e_filler + 16'(FILL_FRAMES - 3), 100);
       wait_network_pending(1, 1);
       expect_full_skip(older);
       wait_quiet();
@@ -1145,8 +1176,8 @@ class pwe_tests;
     check_full_skips("one skip in each round");
     for (int pw = 1; pw < 5; pw++)
       check_rx_context(pw, "after the buffer tests");
-    for (int pw = 40; pw < 43; pw++)
-      check_rx_context(pw, "after the rounds at two phases");
+    for (int pw = 60; pw < 63; pw++)
+      check_rx_context(pw, "after the rounds of two contexts");
     check_reorder_counters();
   endtask
 
@@ -1187,15 +1218,16 @@ class pwe_tests;
         check_tx_sequence(pws[i]);
       end
 
-    phase("every context waits on a gap, and each gap is skipped 7 to 8 ticks after it began");
+    phase("every context waits on a gap, one across the wrap, and each gap is skipped 7 to 8 ticks after it began");
     begin
       longint start;
       longint sent;
       longint matched;
       set_reorder_timeout(8);
+      set_rx_sequence(last, 65534);
       start = cycle;
       for (int pw = first; pw <= last; pw++)
-        send_pw(pw, 2);
+        send_pw(pw, pw == last ? 1 : 2);
       wait_sources_idle();
       sent = cycle;
       for (int pw = first; pw <= last; pw++) begin
@@ -1428,6 +1460,13 @@ class pwe_tests;
     settle();
     check_not_learned(1, 48'h0200_0bad_0011, "errored network frame cut through");
     check_not_learned(1, 48'h0200_0bad_0012, "errored network frame buffered");
+
+    phase("new source addresses on both receive paths at once");
+    for (int i = 0; i < 6; i++) begin
+      send_access(i, 1, ethernet(access_station(7), 48'h0200_0dd0_0000 | 48'(i), 1400));
+      send_network(pw_frame(i, model.rx_contexts[i].expected, ethernet(access_station(6), 48'h0200_0ee0_0000 | 48'(i), 1400), i));
+    end
+    settle();
     begin
       logic [15:0] e = model.rx_contexts[3].expected;
       send_network(pw_frame(3, e + 16'd200, ethernet(access_station(2), network_station(3), 300), 3), 1);
