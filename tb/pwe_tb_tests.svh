@@ -1461,12 +1461,17 @@ class pwe_tests;
     check_not_learned(1, 48'h0200_0bad_0011, "errored network frame cut through");
     check_not_learned(1, 48'h0200_0bad_0012, "errored network frame buffered");
 
-    phase("new source addresses on both receive paths at once");
-    for (int i = 0; i < 6; i++) begin
-      send_access(i, 1, ethernet(access_station(7), 48'h0200_0dd0_0000 | 48'(i), 1400));
-      send_network(pw_frame(i, model.rx_contexts[i].expected, ethernet(access_station(6), 48'h0200_0ee0_0000 | 48'(i), 1400), i));
+    // the delays bring the two learns within a cycle of each other, in either order
+    phase("new source addresses on both receive paths, the access frame delayed by 0 to 23 cycles");
+    set_ready(100);
+    for (int delay = 0; delay < 24; delay++) begin
+      int pw = delay % 8;
+      send_access(pw, 1, ethernet(access_station(7), 48'h0200_0dd0_0000 | 48'(delay), 300), 0, delay);
+      send_network(pw_frame(pw, model.rx_contexts[pw].expected, ethernet(access_station(6), 48'h0200_0ee0_0000 | 48'(delay), 300)));
+      wait_quiet();
     end
     settle();
+    set_ready(75);
     begin
       logic [15:0] e = model.rx_contexts[3].expected;
       send_network(pw_frame(3, e + 16'd200, ethernet(access_station(2), network_station(3), 300), 3), 1);
@@ -1637,6 +1642,24 @@ class pwe_tests;
       send_transmit(i % 8, ethernet(network_station(1), access_station(2), mixed_length()));
       send_network(station_pw_frame(i % 8, model.rx_contexts[i % 8].expected + 16'(i / 8), 300, 8, 8));
     end
+    wait_quiet();
+
+    phase("with test_mode at 1 rst_n reaches the registers directly, so tready falls at the first edge");
+    test_mode = 1'b1;
+    wait_clk(4);
+    fork
+      clk_reset(3);
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge clk);
+        #(period_ns * 0.1);
+        if (acc_in_tready !== 1'b0 || net_in_tready !== 1'b0 || tm_in_tready !== 1'b0)
+          fail("an input tready is still high an edge after rst_n fell in test_mode");
+      end
+    join
+    wait_block_ready();
+    test_mode = 1'b0;
+    check_register(16'h0004, 0, "CTRL after a reset in test_mode");
   endtask
 
   // presetn alone and rst_n alone during pending accesses, each followed by an access in the first cycle
