@@ -15,6 +15,7 @@ FLOW_REPORTS := $(FLOW_ROOT)/reports
 FLOW_STAMPS := $(FLOW_ROOT)/stamps
 FLOOR_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_PICTURE := $(FLOW_REPORTS)/3_place.png
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -73,7 +74,8 @@ place: floorplan
 	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
 	  flow/picture.tcl,\
 	  $(ORFS) do-place && \
-	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl && \
+	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$(PLACED_NETLIST) \
+	  $(OPENROAD_EXE) -exit flow/write_def.tcl && \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" DEF_FILE=$(PLACED_DEF) \
 	  PICTURE=$(PLACED_PICTURE) openroad -no_init -exit flow/picture.tcl)
 
