@@ -3,3 +3,5 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 
 # place and route: the stock ORFS Makefile runs it in place of openroad
 OPENROAD_EXE = $(shell command -v laypnr)
+
+include tools/equivalence.mk
