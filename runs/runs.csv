@@ -13,3 +13,5 @@ place-9,detailed placement,0.023,0.0,-0.010,0.099,,86036,placement-repair.rst
 synth-10,synthesis,-0.025,,,,,78433,placement-repair.rst
 place-10,detailed placement,0.016,0.0,-0.008,0.100,,83966,placement-repair.rst
 sizing,synthesis at 16/33/64 contexts,,,,,,,sizing-parameter.rst
+place-11,detailed placement,-0.002,-0.002,-0.010,0.100,,84017,equivalence-check.rst
+place-12,detailed placement,-0.073,-2.4,-0.009,0.099,,83750,equivalence-check.rst
