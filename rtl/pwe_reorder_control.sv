@@ -130,25 +130,45 @@ module pwe_reorder_control #(
   // lowest set bit of up to 128, by groups of eight: found bit and index
   function automatic logic [7:0] lowest(input logic [127:0] bits);
     logic [15:0] group_any;
-    logic [3:0] group;
-    logic [2:0] member;
-    group_any = '0;
+    logic [15:0] group_first;
+    logic [2:0] member [16];
+    logic [6:0] index;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |bits[8*g +: 8];
-    end
-    group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
+      member[g] = '0;
+      for (int m = 7; m >= 0; m--) begin
+        if (bits[8*g + m]) begin
+          member[g] = 3'(m);
+        end
       end
     end
-    member = '0;
-    for (int m = 7; m >= 0; m--) begin
-      if (bits[8*group + m]) begin
-        member = 3'(m);
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = group_any[g] && (group_any & ((16'd1 << g) - 16'd1)) == 16'd0;
+    end
+    index = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_first[g]) begin
+        index = index | {4'(g), member[g]};
       end
     end
-    lowest = {|group_any, group, member};
+    lowest = {|group_any, index};
+  endfunction
+
+  // window offset of a number (modulo 65535) and its class: in order, in window, beyond, late
+  function automatic logic [9:0] window(input logic [15:0] number, input logic [15:0] expected);
+    logic [16:0] below;
+    logic [15:0] above;
+    logic [15:0] offset;
+    logic in_order;
+    below = {1'b0, number} + {1'b0, ~expected};
+    above = number - expected;
+    offset = below[16] ? above : below[15:0];
+    in_order = offset == 16'd0 || offset == 16'hffff;
+    window[9] = in_order;
+    window[8] = offset[15:6] == 10'd0 && !in_order;
+    window[7] = !offset[15] && offset[15:6] != 10'd0;
+    window[6] = offset[15] && offset != 16'hffff;
+    window[5:0] = in_order ? 6'd0 : offset[5:0];
   endfunction
 
   // gap timer ticks, one every 64 cycles
@@ -266,11 +286,12 @@ module pwe_reorder_control #(
   // tail record
   logic tail_pending;
   logic [1:0] tail_kind;
-  logic [15:0] tail_number;
+  logic [15:0] tail_successor;
   logic [9:0] tail_pseudowire;
 
-  // stored frames not yet written
+  // stored frames not yet written, and a decision to store one seen a cycle late
   logic [2:0] storing;
+  logic wb_storing;
 
   // Headers stay queued until decided and are issued ahead of that, so an aborted one
   // is issued again.
@@ -521,6 +542,11 @@ module pwe_reorder_control #(
   logic [2:0] a_stale;
   logic a_timed_out;
   logic [63:0] a_word;
+  logic word_bypass;
+  logic write_hit;
+
+  assign word_bypass = wb_store && wb_store_pseudowire == y1_op.pseudowire;
+  assign write_hit = write_valid && write_pseudowire == y1_op.pseudowire;
 
   always_comb begin
     if (y1_hit) begin
@@ -528,14 +554,14 @@ module pwe_reorder_control #(
     end else begin
       wb_applies = wb_touch && write_valid && write_pseudowire == y1_op.pseudowire && (y1_op.kind != KIND_SERVICE || wb_context == y1_op.service);
     end
-    a_hit = wb_applies ? write_valid && write_pseudowire == y1_op.pseudowire : y1_hit;
+    a_hit = wb_applies ? write_hit : y1_hit;
     a_context = wb_applies ? wb_context : y1_context;
     a_expected = wb_applies ? write_expected : y1_expected;
     a_head = wb_applies ? write_head : y1_head;
     a_present = wb_applies ? write_present : y1_present;
     a_stale = wb_applies ? write_stale : y1_stale;
     a_timed_out = wb_applies ? y1_timed_out && !wb_gap : y1_timed_out;
-    a_word = wb_store && wb_store_pseudowire == y1_op.pseudowire ? wb_store_word : y1_word;
+    a_word = word_bypass ? wb_store_word : y1_word;
   end
 
   // receive checks
@@ -581,12 +607,16 @@ module pwe_reorder_control #(
   assign number = p_number;
   assign sequenced = w_sequencing && w_control_word && number != 16'd0;
 
-  // offset modulo 65535
+  // Window offset and class, worked out for each of the four places the expected number
+  // can come from and picked after the bypass compares, which are as deep as the offset.
   logic [15:0] base_expected;
   logic [2:0] base_stale;
-  logic [16:0] difference;
-  logic [15:0] difference_plus;
-  logic [15:0] offset;
+  logic [9:0] window_written;
+  logic [9:0] window_stored;
+  logic [9:0] window_read;
+  logic [9:0] window_word;
+  logic [9:0] window_picked;
+  logic [5:0] offset;
   logic in_order;
   logic in_window;
   logic beyond;
@@ -594,13 +624,20 @@ module pwe_reorder_control #(
 
   assign base_expected = a_hit ? a_expected : w_expected;
   assign base_stale = a_hit ? a_stale : w_stale;
-  assign difference = {1'b0, number} + {1'b0, ~base_expected};
-  assign difference_plus = difference[15:0] + 16'd1;
-  assign offset = difference[16] ? difference_plus : difference[15:0];
-  assign in_order = offset == 16'd0 || offset == 16'hffff;
-  assign in_window = offset[15:6] == 10'd0 && !in_order;
-  assign beyond = !offset[15] && offset[15:6] != 10'd0;
-  assign late = offset[15] && offset != 16'hffff;
+  assign window_written = window(number, write_expected);
+  assign window_stored = window(number, wb_store_word[15:0]);
+  assign window_read = window(number, y1_expected);
+  assign window_word = window(number, y1_word[15:0]);
+
+  always_comb begin
+    if (a_hit) begin
+      window_picked = wb_applies ? window_written : window_read;
+    end else begin
+      window_picked = word_bypass ? window_stored : window_word;
+    end
+  end
+
+  assign {in_order, in_window, beyond, late, offset} = window_picked;
 
   // first frame after the gap, found for both candidate states before the bypass picks one
   logic [5:0] gap;
@@ -633,7 +670,7 @@ module pwe_reorder_control #(
   assign room_header = header_verdict_count != 3'd4;
   assign room_frame = 4'(verdict_count) + 4'(wb_frame_push) < 4'd4 && 5'(token_count) + 5'(wb_token) < 5'd8;
   assign room_release = 4'(release_count) + 4'(wb_release) < 4'd4 && 5'(token_count) + 5'(wb_token) < 5'd8;
-  assign room_buffer = 12'(free_count) >= 12'(FRAME_CHUNKS) * (12'(storing) + 12'd1);
+  assign room_buffer = 12'(free_count) >= 12'(FRAME_CHUNKS) * (12'(storing) + 12'(wb_storing) + 12'd1);
   assign tail_kind_now = tail_kind;
   assign resync_now = !y1_op.payload[9] && (tail_kind_now == TAIL_HOLD ? y1_op.payload[8] : tail_kind_now == TAIL_STALE && base_stale == 3'd7);
 
@@ -669,7 +706,7 @@ module pwe_reorder_control #(
   logic [63:0] y2_word;
   logic [1:0] y2_reason;
   logic [5:0] y2_length;
-  logic [15:0] y2_number;
+  logic [15:0] y2_successor;
   logic y2_sequenced;
   logic [5:0] y2_offset;
   logic y2_in_order;
@@ -694,9 +731,9 @@ module pwe_reorder_control #(
     y2_word <= a_word;
     y2_reason <= reason;
     y2_length <= header_length;
-    y2_number <= number;
+    y2_successor <= successor(number);
     y2_sequenced <= sequenced;
-    y2_offset <= in_order ? 6'd0 : offset[5:0];
+    y2_offset <= offset;
     y2_in_order <= in_order;
     y2_in_window <= in_window;
     y2_beyond <= beyond;
@@ -855,7 +892,7 @@ module pwe_reorder_control #(
     next_word = y2_word;
     if (!y2_hit && (head_in_order || head_no_context)) begin
       next_store = 1'b1;
-      next_word[15:0] = successor(y2_number);
+      next_word[15:0] = y2_successor;
     end
     if (!y2_hit && (tail_clear || tail_count)) begin
       next_store = 1'b1;
@@ -864,7 +901,7 @@ module pwe_reorder_control #(
     if (!y2_hit && tail_resync) begin
       next_store = 1'b1;
       next_word[18:16] = 3'd0;
-      next_word[15:0] = successor(tail_number);
+      next_word[15:0] = tail_successor;
     end
     if (service_release && frees) begin
       next_store = 1'b1;
@@ -974,6 +1011,7 @@ module pwe_reorder_control #(
       tail_pending <= 1'b0;
       flush_active <= 1'b0;
       storing <= '0;
+      wb_storing <= 1'b0;
     end else begin
       if (issue && candidate_valid && stream_available) begin
         prefer_service <= !issue_service;
@@ -1005,7 +1043,8 @@ module pwe_reorder_control #(
       end else if (service_end) begin
         flush_active <= 1'b0;
       end
-      storing <= storing + 3'(head_buffer || head_allocate || head_hold) - 3'(stored);
+      wb_storing <= head_buffer || head_allocate || head_hold;
+      storing <= storing + 3'(wb_storing) - 3'(stored);
     end
   end
 
@@ -1017,12 +1056,12 @@ module pwe_reorder_control #(
     end
     if (is_head && head_tail) begin
       tail_kind <= head_tail_kind;
-      tail_number <= y2_number;
+      tail_successor <= y2_successor;
       tail_pseudowire <= y2_pseudowire;
     end
     if (tail_resync && y2_hit) begin
       flush_context <= y2_context;
-      flush_expected <= successor(tail_number);
+      flush_expected <= tail_successor;
       flush_stale <= 3'd0;
       flush_held <= tail_kind == TAIL_HOLD;
       flush_chunk <= y2_payload[7:0];
@@ -1175,44 +1214,61 @@ module pwe_reorder_control #(
     end
   end
 
-  // oldest waiting context
+  // Oldest waiting context, swept in three steps: select, age, compare. Each context is
+  // judged two cycles after it is read, which no rule depends on.
   logic [CONTEXT_BITS-1:0] sweep;
+  logic sweep_last;
+  logic read_waiting;
+  logic [15:0] read_stamp;
+  logic [CONTEXT_BITS-1:0] read_index;
+  logic read_last;
+  logic aged_waiting;
+  logic [15:0] aged;
+  logic [CONTEXT_BITS-1:0] aged_index;
+  logic aged_last;
+  logic aged_better;
   logic best_valid;
   logic [CONTEXT_BITS-1:0] best;
   logic [15:0] best_age;
-  logic [15:0] sweep_age;
-  logic sweep_waiting;
-  logic sweep_better;
-  logic sweep_last;
 
-  assign sweep_waiting = context_waiting[sweep];
-  assign sweep_age = now - context_stamp[sweep];
-  assign sweep_better = sweep_waiting && (!best_valid || sweep_age > best_age);
   assign sweep_last = sweep == CONTEXT_BITS'(CONTEXTS - 1);
+  assign aged_better = aged_waiting && (!best_valid || aged > best_age);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep <= '0;
+      read_waiting <= 1'b0;
+      read_last <= 1'b0;
+      aged_waiting <= 1'b0;
+      aged_last <= 1'b0;
       best_valid <= 1'b0;
       oldest_valid <= 1'b0;
     end else begin
       sweep <= sweep_last ? '0 : sweep + 1'b1;
-      if (sweep_last) begin
+      read_waiting <= context_waiting[sweep];
+      read_last <= sweep_last;
+      aged_waiting <= read_waiting;
+      aged_last <= read_last;
+      if (aged_last) begin
         best_valid <= 1'b0;
-        oldest_valid <= best_valid || sweep_waiting;
-      end else if (sweep_better) begin
+        oldest_valid <= best_valid || aged_waiting;
+      end else if (aged_better) begin
         best_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_better) begin
-      best <= sweep;
-      best_age <= sweep_age;
+    read_stamp <= context_stamp[sweep];
+    read_index <= sweep;
+    aged <= now - read_stamp;
+    aged_index <= read_index;
+    if (aged_better) begin
+      best <= aged_index;
+      best_age <= aged;
     end
-    if (sweep_last) begin
-      oldest <= sweep_better ? sweep : best;
+    if (aged_last) begin
+      oldest <= aged_better ? aged_index : best;
     end
   end
 
