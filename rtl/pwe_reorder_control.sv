@@ -116,6 +116,14 @@ module pwe_reorder_control #(
     logic [63:0] payload;
   } op_t;
 
+  // past the context read the service target is no longer needed
+  typedef struct packed {
+    logic [2:0] kind;
+    logic epoch;
+    logic [9:0] pseudowire;
+    logic [63:0] payload;
+  } late_op_t;
+
   // Sequence numbers run from 1 to 65535, and an expected value of 0 acts as 65535.
   function automatic logic [15:0] successor(input logic [15:0] number);
     successor = number == 16'hffff ? 16'd1 : number + 16'd1;
@@ -415,7 +423,7 @@ module pwe_reorder_control #(
   op_t f_op;
   op_t g_op;
   op_t x_op;
-  op_t y1_op;
+  late_op_t y1_op;
   logic [2:0] y2_kind;
   logic [9:0] y2_pseudowire;
   logic [63:0] y2_payload;
@@ -442,7 +450,7 @@ module pwe_reorder_control #(
     f_op <= issue_op;
     g_op <= f_op;
     x_op <= g_op;
-    y1_op <= x_op;
+    y1_op <= '{kind: x_op.kind, epoch: x_op.epoch, pseudowire: x_op.pseudowire, payload: x_op.payload};
     y2_kind <= y1_op.kind;
     y2_pseudowire <= y1_op.pseudowire;
     y2_payload <= y1_op.payload;
@@ -545,14 +553,36 @@ module pwe_reorder_control #(
   logic word_bypass;
   logic write_hit;
 
-  assign word_bypass = wb_store && wb_store_pseudowire == y1_op.pseudowire;
-  assign write_hit = write_valid && write_pseudowire == y1_op.pseudowire;
+  // The compares with the write-back register are made a cycle ahead, between the
+  // operation in y2 and the one in x, so that the bypass selects are ready early.
+  logic same_pseudowire;
+  logic allocated;
+  logic free_read;
+  logic context_read;
+  logic free_service;
+  logic context_service;
+  logic same_read;
+  logic same_service;
+
+  always_ff @(posedge clk) begin
+    same_pseudowire <= y2_pseudowire == x_op.pseudowire;
+    allocated <= head_allocate;
+    free_read <= y2_free == x_context;
+    context_read <= y2_context == x_context;
+    free_service <= y2_free == x_op.service;
+    context_service <= y2_context == x_op.service;
+  end
+
+  assign same_read = allocated ? free_read : context_read;
+  assign same_service = allocated ? free_service : context_service;
+  assign word_bypass = wb_store && same_pseudowire;
+  assign write_hit = write_valid && same_pseudowire;
 
   always_comb begin
     if (y1_hit) begin
-      wb_applies = wb_touch && wb_context == y1_context;
+      wb_applies = wb_touch && same_read;
     end else begin
-      wb_applies = wb_touch && write_valid && write_pseudowire == y1_op.pseudowire && (y1_op.kind != KIND_SERVICE || wb_context == y1_op.service);
+      wb_applies = wb_touch && write_hit && (y1_op.kind != KIND_SERVICE || same_service);
     end
     a_hit = wb_applies ? write_hit : y1_hit;
     a_context = wb_applies ? wb_context : y1_context;
