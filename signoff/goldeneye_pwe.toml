@@ -42,7 +42,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the 16 chains stitched by location during layout"
 
-# ports that the specification gives no functional budget: clocks, resets, test controls and scan ports
+# scan ports carry no traffic in the functional mode and take half the period there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ports that the specification gives no functional budget: clocks, resets and test controls
 [[timing.port]]
 name = "*"
 modes = ["func"]
