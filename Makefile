@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/goldeneye_pwe.toml
 LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/*.sv
 
-.PHONY: all lint bench model unit early ci signoff
+.PHONY: all lint bench model unit early check-slvt ci signoff
 
 all: place check-floorplan
 
@@ -26,6 +26,9 @@ model:
 # latency benches of the reorder buffer and the MAC lookup on the RTL
 unit:
 	$(MAKE) -C tests/unit latency
+
+check-slvt: place
+	tclsh scripts/check_slvt.tcl $(PLACED_DEF)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

@@ -30,6 +30,7 @@ bench_pid=$!
 step place make place
 step floorplan-check make check-floorplan
 step slack make check-slack
+step slvt make check-slvt
 step early make early
 step equivalence make equivalence
 
