@@ -1138,7 +1138,7 @@ class pwe_tests;
     // older context at ticks that differ in bit 2, two ticks before the younger. The last round gives
     // it the last context. Each pseudowire holds twelve frames of one chunk, so a skip frees a chunk
     // before its context empties and a second context is never skipped.
-    phase("two contexts taken two or three ticks apart, at two phases of the tick count and at the last context: the older one skips");
+    phase("two contexts taken ticks apart, at two phases of the tick count and at the last context: the older one skips");
     for (int round = 0; round < 3; round++) begin
       int older = 60;
       int younger = 61;
