@@ -16,3 +16,5 @@ sizing,synthesis at 16/33/64 contexts,,,,,,,sizing-parameter.rst
 place-11,detailed placement,-0.002,-0.002,-0.010,0.100,,84017,equivalence-check.rst
 place-12,detailed placement,-0.073,-2.4,-0.009,0.099,,83750,equivalence-check.rst
 slvt-1,detailed placement (SLVT share 5.3%),,,,,,,slvt-check.rst
+ci-1,detailed placement (landing check),-0.073,-2.419,,,,83700,landing-check.rst
+ci-2,detailed placement (landing check),0.003,0.0,,,,83746,landing-check.rst

@@ -1,0 +1,52 @@
+Landing check on a clean checkout
+=================================
+
+The landing check (``make ci`` through ``.ci/run``) was run twice on a fresh clone with an empty
+``build/``, on 8 threads, to see it whole before it lands.
+
+First run
+---------
+
+At commit f7752ac the placement missed by 73 ps, on a path of the reorder decision that the run record
+of the placement repair had listed as the first to fail (``write_pseudowire`` through the write-back
+bypass to ``y2_in_order``, 22 cells). The early sign-off run failed its ``sdc`` check because the scan
+ports had a functional delay of 0 ps, and ``make equivalence`` did not exist yet in the clean tree.
+
+.. code-block:: text
+
+   FAIL slack: worst setup slack -0.073 ns after placement, and signoff/pending has no placed_setup row
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0] ns as written at SS (max above 0)
+   PASS  bench        15 of 15 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 393 s
+   5 passed, 3 failed
+
+Fixes
+-----
+
+The reorder decision was shortened in the RTL (commits b5f7d9f and bf8e6db): the offset and window class
+are worked out for every source of the expected number and picked late, the compares against the
+write-back register are made a cycle ahead, and the oldest-waiting sweep takes three registered steps.
+The scan ports got half the period as their functional budget, in the constraints and in an entry of
+their own in the sign-off configuration.
+
+Second run
+----------
+
+At commit 4c2e755, placement alone (``make place check-slack``):
+
+==================================  ============  ============
+figure (slow corner, ideal clocks)  first run     second run
+==================================  ============  ============
+cells at synthesis                  93,701        93,400
+registers                           38,304        38,355
+utilization over the L              62.96%        62.96%
+worst setup slack                   -0.073 ns     +0.003 ns
+total negative slack                -2.42 ns      0
+design area after placement         83,700 um2    83,746 um2
+SLVT share of the placed cells      5.3%          3.3%
+hold violations, ideal clocks       not read      1,448
+==================================  ============  ============
+
+Hold is repaired behind the clock tree, which this check does not build. The worst setup slack has no
+margin at this stage; the run record of the placement repair names the paths that routing and the
+clock tree will make worse first.
