@@ -6,6 +6,9 @@ requirements, the plan and the sign-off limits. They worked concrete cases throu
 budgets. Every finding below has its failing case, its severity, the fix now in Goldeneye-PWE
 specification or the reason for none, and the test or run that covers it. A run named ``+test=`` is a run
 of the top-level testbench, and the reorder models are the Murphi models that ``make model`` checks.
+Every testbench run and both models pass. The sign-off checks named below (gate-level simulation,
+crossings, the power grid and IR drop) and the four-state reset simulation belong to the first full
+layout pass and have not been run yet, so the rows that rest on them alone are still open.
 
 Plan review
 -----------
