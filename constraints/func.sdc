@@ -33,7 +33,8 @@ set_max_delay -ignore_clock_latency 711 -from [get_ports presetn]
 # the reset ports have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# scan ports carry no traffic in this mode; they get half the period, chain 15 in pclk, the others in clk
+# scan ports carry no traffic in this mode; they get half the period from the mean clock arrival, chain 15
+# in pclk, the others in clk
 set scan_clk_ports {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   if {![string match {*\[15\]} [get_full_name $port]]} {
@@ -42,11 +43,11 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 }
 set scan_clk_inputs [get_ports -filter "direction == input" $scan_clk_ports]
 set scan_clk_outputs [get_ports -filter "direction == output" $scan_clk_ports]
-set_input_delay -clock clk -max 355 $scan_clk_inputs
-set_input_delay -clock clk -min 0 $scan_clk_inputs
-set_output_delay -clock clk -max 355 $scan_clk_outputs
-set_output_delay -clock clk -min 0 $scan_clk_outputs
-set_input_delay -clock pclk -max 355 [get_ports {scan_in[15]}]
-set_input_delay -clock pclk -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock pclk -max 355 [get_ports {scan_out[15]}]
-set_output_delay -clock pclk -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$outside -max 355 $scan_clk_inputs
+set_input_delay {*}$outside -min 0 $scan_clk_inputs
+set_output_delay {*}$outside -max 355 $scan_clk_outputs
+set_output_delay {*}$outside -min 0 $scan_clk_outputs
+set_input_delay {*}$apb_outside -max 355 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max 355 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
