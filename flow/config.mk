@@ -39,5 +39,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# SDC_FILE is gone after the floorplan, so the repair behind the tree reads the constraints under this name
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

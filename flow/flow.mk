@@ -49,7 +49,7 @@ endef
 $(MEMORY_LIST): flow/memories.tcl
 	tclsh flow/memories.tcl list $(dir $@)
 
-.PHONY: withdrawn synth floorplan place
+.PHONY: withdrawn synth floorplan place cts global-route
 
 withdrawn:
 	tclsh flow/memories.tcl check $(WITHDRAWN_PATHS)
@@ -78,6 +78,15 @@ place: floorplan
 	  $(OPENROAD_EXE) -exit flow/write_def.tcl && \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" DEF_FILE=$(PLACED_DEF) \
 	  PICTURE=$(PLACED_PICTURE) openroad -no_init -exit flow/picture.tcl)
+
+cts: place
+	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
+	  $(CONSTRAINT_FILES),\
+	  $(ORFS) do-cts)
+
+global-route: cts
+	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk,\
+	  $(ORFS) do-grt)
 
 .PHONY: check-floorplan
 check-floorplan: place
