@@ -18,3 +18,9 @@ place-12,detailed placement,-0.073,-2.4,-0.009,0.099,,83750,equivalence-check.rs
 slvt-1,detailed placement (SLVT share 5.3%),,,,,,,slvt-check.rst
 ci-1,detailed placement (landing check),-0.073,-2.419,,,,83700,landing-check.rst
 ci-2,detailed placement (landing check),0.003,0.0,,,,83746,landing-check.rst
+place-13,detailed placement,0.021,0.0,,0.100,,83676,clock-tree.rst
+cts-13,clock tree,-0.798,,-0.546,,,,clock-tree.rst
+cts-14,clock tree,-0.298,,-0.233,,,,clock-tree.rst
+cts-16,clock tree,0.003,0.0,0.0002,,,84181,clock-tree.rst
+groute-16,global route,-0.007,-0.011,-0.0001,1121,,86438,clock-tree.rst
+groute-17,global route,-0.107,-0.823,0.001,2616,,,clock-tree.rst
