@@ -24,11 +24,11 @@ foreach inst [$block getInsts] {
 set centres {}
 foreach column $columns {
   lassign $column x0 x1 y0 y1
-  lappend centres [expr {($x0 + $x1) / 2.0}]
+  lappend centres [list [expr {($x0 + $x1) / 2.0}] $x0 $x1]
   foreach other $columns {
     lassign $other u0 u1 v0 v1
     if {$u0 > $x1 && $u0 - $x1 < 30.0 && $v0 < $y1 && $y0 < $v1} {
-      lappend centres [expr {($x1 + $u0) / 2.0}]
+      lappend centres [list [expr {($x1 + $u0) / 2.0}] $x1 $u0]
     }
   }
 }
@@ -53,7 +53,23 @@ proc thin {centres least} {
   return $kept
 }
 
-set straps [thin $centres [expr {$pair_width + 2.0}]]
+# two pairs that would touch become one over the span both columns share, so that a narrow macro beside a
+# wider one keeps both nets over its pins
+set kept {}
+foreach item [lsort -real -index 0 $centres] {
+  lassign $item centre low high
+  if {[llength $kept] && $centre - [lindex $kept end 0] <= $pair_width + 2.0} {
+    lassign [lindex $kept end] last last_low last_high
+    set low [expr {max($low, $last_low)}]
+    set high [expr {min($high, $last_high)}]
+    if {$high - $low >= $pair_width} {
+      lset kept end [list [expr {($low + $high) / 2.0}] $low $high]
+    }
+  } else {
+    lappend kept $item
+  }
+}
+set straps [lmap item $kept {lindex $item 0}]
 set spaced {}
 set previous [expr {$left + 10.0 - 40.0}]
 foreach centre [concat $straps [expr {$right - 10.0}]] {
@@ -77,12 +93,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach centre $spaced {
   set offset [expr {round(($centre - $pair_width / 2.0 - $left) / 0.08) * 0.08}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width -pitch 10000 \
-    -offset $offset -number_of_straps 1
+    -offset $offset -number_of_straps 1 -extend_to_boundary
 }
+
+# the band under the notch has no rail that runs on past its macros and channels, and an M8 strap over the
+# channel rows would cut their stacks, so the M9 straps run to the die edge and an M8 pair in the margin
+# below the rows (VSS 0.06 to 0.20 um, VDD 0.28 to 0.42 um) joins them all
+set bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer M8 -width 0.14 -spacing 0.08 -pitch 10000 -offset [expr {0.13 - $bottom}] \
+  -number_of_straps 1 -starts_with GROUND -allow_out_of_core
 
 # via arrays above M6 need wider cut pitches than pdngen's default, which breaks the deck's V6 and V8 spacing
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M8 meshes the M9 straps over the macros alone: over the rows a strap of one net cuts the stacks from
 # every rail of the other net beneath it, which narrow straps on the rails did not avoid either

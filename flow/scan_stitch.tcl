@@ -93,6 +93,7 @@ proc port_net {name} {
 }
 
 # the scan outputs are tied low in the RTL: their drivers go, and a buffer drives each from the chain's last QN
+# the grid's global connections were made at the floorplan, so each new buffer is put on the supplies here
 # SDFH has only QN, so each flop inverts the shifted bit; the record gives each chain's length for that
 set record [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
@@ -132,6 +133,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$driver findITerm Y] connect $out_net
   $driver setLocation {*}[$last getLocation]
   $driver setPlacementStatus PLACED
+  foreach supply {VDD VSS} {
+    [$driver findITerm $supply] connect [$block findNet $supply]
+  }
   puts "scan_stitch: chain $chain has $length flops in [lindex {clk pclk} [expr {$chain == $chains - 1}]]"
 }
 close $record

@@ -24,3 +24,4 @@ cts-14,clock tree,-0.298,,-0.233,,,,clock-tree.rst
 cts-16,clock tree,0.003,0.0,0.0002,,,84181,clock-tree.rst
 groute-16,global route,-0.007,-0.011,-0.0001,1121,,86438,clock-tree.rst
 groute-17,global route,-0.107,-0.823,0.001,2616,,,clock-tree.rst
+grid-1,detailed placement (grid check),0.006,0.0,,0.098,,83688,power-grid-check.rst
