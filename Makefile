@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/goldeneye_pwe.toml
 LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/*.sv
 
-.PHONY: all lint bench model unit early check-slvt ci signoff
+.PHONY: all lint bench model unit early check-slvt check-grid ci signoff
 
 all: place check-floorplan
 
@@ -29,6 +29,9 @@ unit:
 
 check-slvt: place
 	tclsh scripts/check_slvt.tcl $(PLACED_DEF)
+
+check-grid: place
+	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" openroad -no_init -exit scripts/check_grid.tcl
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

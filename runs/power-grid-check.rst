@@ -71,3 +71,10 @@ Not checked
 The M8 pair below the rows is narrow, so it carries little current. It proves the grid connected, but
 the band under the notch is mainly fed through its own M9 straps, which are pins of the block. IR drop,
 the router and sign-off DRC on the new vias were not run.
+
+The check in the landing check
+------------------------------
+
+``make check-grid`` runs ``scripts/check_grid.tcl`` on the placed DEF in every landing check. It failed
+on the placement before this fix (eight problems: the unconnected buffer pins and both supply nets cut
+into islands, PSM-0069) and passes on the fixed one.

@@ -31,6 +31,7 @@ step place make place
 step floorplan-check make check-floorplan
 step slack make check-slack
 step slvt make check-slvt
+step grid make check-grid
 step early make early
 step equivalence make equivalence
 
