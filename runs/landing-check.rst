@@ -50,3 +50,19 @@ hold violations, ideal clocks       not read      1,448
 Hold is repaired behind the clock tree, which this check does not build. The worst setup slack has no
 margin at this stage; the run record of the placement repair names the paths that routing and the
 clock tree will make worse first.
+
+Third run
+---------
+
+At commit 40f9fd2, with the joined supply grid and the grid check, the whole landing check passed on a
+fresh clone in about 21 minutes on 8 threads:
+
+.. code-block:: text
+
+   pass slack: worst setup slack +0.006 ns after placement, slow corner, functional mode
+   pass slvt: 4696 of 124705 cells are SLVT, 3.8% against at most 35%
+   pass grid: 42 macros legal, every supply pin connected, VDD and VSS each one grid
+   PASS early
+   PASS equivalence
+   PASS bench
+   10 passed, 0 failed

@@ -25,3 +25,4 @@ cts-16,clock tree,0.003,0.0,0.0002,,,84181,clock-tree.rst
 groute-16,global route,-0.007,-0.011,-0.0001,1121,,86438,clock-tree.rst
 groute-17,global route,-0.107,-0.823,0.001,2616,,,clock-tree.rst
 grid-1,detailed placement (grid check),0.006,0.0,,0.098,,83688,power-grid-check.rst
+ci-3,detailed placement (landing check),0.006,0.0,,,,,landing-check.rst
