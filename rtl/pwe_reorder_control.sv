@@ -1261,6 +1261,20 @@ module pwe_reorder_control #(
   logic [CONTEXT_BITS-1:0] best;
   logic [15:0] best_age;
 
+  // the sweep index never passes the last context, but the tables are padded so that every index reads a value
+  localparam int SWEEP_SPAN = 2 ** CONTEXT_BITS;
+  logic [SWEEP_SPAN-1:0] waiting_span;
+  logic [15:0] stamp_span [SWEEP_SPAN];
+
+  assign waiting_span = SWEEP_SPAN'(context_waiting);
+
+  always_comb begin
+    stamp_span = '{default: '0};
+    for (int c = 0; c < CONTEXTS; c++) begin
+      stamp_span[c] = context_stamp[c];
+    end
+  end
+
   assign sweep_last = sweep == CONTEXT_BITS'(CONTEXTS - 1);
   assign aged_better = aged_waiting && (!best_valid || aged > best_age);
 
@@ -1275,7 +1289,7 @@ module pwe_reorder_control #(
       oldest_valid <= 1'b0;
     end else begin
       sweep <= sweep_last ? '0 : sweep + 1'b1;
-      read_waiting <= context_waiting[sweep];
+      read_waiting <= waiting_span[sweep];
       read_last <= sweep_last;
       aged_waiting <= read_waiting;
       aged_last <= read_last;
@@ -1289,7 +1303,7 @@ module pwe_reorder_control #(
   end
 
   always_ff @(posedge clk) begin
-    read_stamp <= context_stamp[sweep];
+    read_stamp <= stamp_span[sweep];
     read_index <= sweep;
     aged <= now - read_stamp;
     aged_index <= read_index;
