@@ -101,3 +101,16 @@ check-slack: place
 	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  CHECK_SDC=constraints/func.sdc CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_PENDING=signoff/pending \
 	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
+
+# clock arrival, port-register skew and macro advance of the clock tree at both corners; the placement
+# estimate stands in for parasitics until CLOCK_SLOW_SPEF and CLOCK_FAST_SPEF are given
+CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
+CLOCK_REPORT ?= $(FLOW_REPORTS)/check_clocks.txt
+.PHONY: check-clocks
+check-clocks: cts
+	CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_SDC=constraints/func.sdc \
+	  CHECK_SLOW_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
+	  CHECK_FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
+	  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) \
+	  CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) CHECK_REPORT=$(CLOCK_REPORT) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_clocks.tcl

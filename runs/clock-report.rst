@@ -1,0 +1,125 @@
+Clock report
+============
+
+``scripts/check_clocks.tcl`` reads a DEF with a built clock tree in the open ``openroad``, with the SS
+and FF Liberty as two corners, the functional constraints read after the tree (clocks propagated) and
+either the placement estimate or a SPEF for each corner. For ``clk`` and ``pclk`` at each corner it
+reports the clock arrival (least, mean and most) at the port registers, at all registers and at the
+macro clock pins, the skew among port registers and among all registers, and the advance of each
+macro's clock pin on the mean register arrival. Arrivals are taken midway between early and late, as the
+port budgets are. A port register is one whose D (or scan input) comes from an input port, or whose Q
+reaches an output port, through logic that the mode leaves enabled, so ``scan_en`` and ``test_mode``
+add none. ``make check-clocks`` runs it on ``CLOCK_DEF`` (the clock-tree DEF by default) and writes the
+report to ``CLOCK_REPORT``.
+
+=====================  ==========================================================  ===========================
+check                  bar                                                         source
+=====================  ==========================================================  ===========================
+tree-clk, tree-pclk    every register clock pin is reached through a buffer        specification, Clocks and scan
+clocked                no register or macro clock pin without a clock at a corner  landing check (no
+                                                                                   unconstrained endpoint)
+port-skew              port-register skew at most 5% of the period (35.6 ps at     port budgets and the 21-ps
+                       ``clk``) at each corner                                     setup uncertainty
+macro-advance          every macro 20 to 80 ps ahead of the mean register at SS    specification, Clocks and scan
+=====================  ==========================================================  ===========================
+
+Port budgets count from the mean register arrival, so a port register off the mean moves the port's
+timing at the neighbour by that much. A spread of 5% of the period keeps each port register within
+18 ps of the middle, under the setup uncertainty that every port path carries. The macro window is the
+planned 50 ps with 30 ps either way. Below 20 ps at SS the advance nearly vanishes at FF, and above
+80 ps the paths into the macros lose more than a tenth of the period.
+
+Run clocks-1
+------------
+
+The run read ``build/flow/results/4_cts.def`` (SHA-256 beginning ``dbcc35e6``), with the placement
+estimate of ``setRC.tcl``. A second run on the same DEF priced clock wires on M5, as the clock-tree stage
+does, to see how far the figures rest on the wire estimate. Arrivals are in ps.
+
+=============================================  ===================  ===================  ===================  ===================
+figure                                         setRC, SS            setRC, FF            M5 clock, SS         M5 clock, FF
+=============================================  ===================  ===================  ===================  ===================
+``clk`` registers, least / mean / most         606.6 / 666.9 /      390.1 / 450.1 /      525.3 / 553.5 /      306.0 / 330.6 /
+                                               790.7                556.1                688.2                383.1
+``clk`` skew, all 38,259 registers             184.1                166.1                162.9                77.2
+``clk`` port registers (2,832), least / most   612.9 / 776.6        395.9 / 503.6        534.2 / 682.7        309.1 / 378.3
+``clk`` port-register skew                     163.7                107.7                148.6                69.1
+macro clock pins, least / mean / most          578.9 / 668.5 /      381.9 / 459.6 /      479.2 / 541.0 /      285.8 / 323.8 /
+                                               793.1                551.2                628.3                374.1
+macro advance, least / median / most           -126.1 / 9.3 / 88.1  -101.1 / -0.8 /      -74.8 / 25.5 /       -43.5 / 10.5 /
+                                                                    68.2                 74.3                 44.8
+macros within 20 to 80 ps                      16 of 42             \-                   23 of 42             \-
+``pclk`` registers (96), least / most          203.9 / 223.5        125.8 / 144.3        187.4 / 191.8        102.3 / 110.3
+``pclk`` port-register skew (87 registers)     19.3                 18.5                 4.2                  8.0
+=============================================  ===================  ===================  ===================  ===================
+
+The check fails on this tree, with both wire estimates::
+
+   pass tree-clk: every one of 38259 register clock pins is reached through a buffer
+   pass tree-pclk: every one of 96 register clock pins is reached through a buffer
+   pass clocked: every one of 38397 register and macro clock pins is clocked at both corners
+   FAIL port-skew-clk-slow: skew 163.7 ps over 2832 port registers (612.9 to 776.6 ps), bar 35.6 ps
+   FAIL port-skew-clk-fast: skew 107.7 ps over 2832 port registers (395.9 to 503.6 ps), bar 35.6 ps
+   pass port-skew-pclk-slow: skew 19.3 ps over 87 port registers (203.9 to 223.2 ps), bar 500.0 ps
+   pass port-skew-pclk-fast: skew 18.5 ps over 87 port registers (125.8 to 144.3 ps), bar 500.0 ps
+   FAIL macro-advance: slow corner, 42 of 42 macros: least -126.1 ps (u_mac_table.g_way[0].u_sram_lo.u_macro),
+     median 9.3 ps, most 88.1 ps (u_encap.g_template[1].u_sram.u_macro), bar 20 to 80 ps
+   5 passed, 3 failed
+
+Late macros
+-----------
+
+The macros that are clocked after the registers are those whose tap buffer stands far from the tree
+net that feeds it. Each tap buffer sits beside its macro's clock pin, so the wire from the tree to the
+buffer hangs on a tree net that also clocks registers.
+
+====================================  ======================  ===================  ===============  ==============
+macros                                tree net                wire to the buffers  advance at SS    with M5 clock
+====================================  ======================  ===================  ===============  ==============
+MAC table, ways 0 to 2 (6)            ``clknet_7_5_0_clk``    62 to 127 um         -126 to -102     -75 to -65
+MAC table, way 3 (2)                  ``clknet_7_13_0_clk``   109 to 122 um        -74 to -73       -51 to -50
+reorder buffer, banks 4 to 7, upper   ``clknet_leaf_10_clk``  108 to 156 um        -61 to -46       +25 to +32
+====================================  ======================  ===================  ===============  ==============
+
+The tap choice prices wire at 0.3 ps per um, but the delay of a long clock wire grows with its square
+and with the load on the shared net, and the platform's estimate of a clock wire (51 ohm/um) is nearly
+three times the resistance of M5. The upper buffer banks meet the window only under the M5 price, and
+the MAC table misses it under both. Putting each tap buffer at its tap point, so that it drives the
+long wire itself, and bounding the wire to a tap were not tried.
+
+Port-register skew
+------------------
+
+Of the 2,832 port registers of ``clk``, 2,801 are in the six skid buffers. The latest,
+``u_mac_table.macro_we[1]`` (776.6 ps), drives a scan output (``scan_out[14]`` in the clock-tree runs).
+Without it the spread is 613 to 724 ps, with the ``net_in`` skid buffer latest and the ``net_out`` and
+``tm_in`` skid buffers earliest. The tree builder balances all registers alike, and the port registers
+spread nearly as widely as the rest. The port skew stays open.
+
+Failing on bad inputs
+---------------------
+
+================================================================  =================================================
+input                                                             result
+================================================================  =================================================
+the placed DEF ``3_place.def``, without a tree                    tree-clk and tree-pclk fail (38,259 of 38,259 and
+                                                                  96 of 96 clock pins behind no buffer), port skew
+                                                                  50,708 ps; 3 passed, 5 failed
+``4_cts.def`` with the clock pin of                               macro-advance fails with most 506.7 ps on that
+``u_resolver.g_instance[1].u_sram.u_macro`` moved to the root     macro, where it was 88.1 ps on another; the
+net ``clk``                                                       root's added load makes every register 75 ps
+                                                                  later
+a DEF that does not exist                                         ``FAIL load: ... cannot be read``; 0 passed,
+                                                                  1 failed
+================================================================  =================================================
+
+The script exits 1 in each case, and ``make check-clocks`` stops. A run takes 6 to 8 minutes on four
+threads and 3.6 GB.
+
+Not checked
+-----------
+
+No routed design exists, so the SPEF input (``CLOCK_SLOW_SPEF`` and ``CLOCK_FAST_SPEF``) has not run.
+The advance at FF has no bar of its own, since fast-corner hold judges what it leaves at the macro
+inputs. The ``shift`` mode is not measured. The clock-tree stage does not write ``4_cts.def`` itself,
+so ``make check-clocks`` reads whatever DEF was last written from its database.
