@@ -3,7 +3,10 @@
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# the timing views leave the drivers out, so that no driver of the clock port enters the model's arcs
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation; the SRAM views are typical only, so they get 10%

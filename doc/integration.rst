@@ -113,16 +113,53 @@ the shifted bit, and a chain of *n* flops returns its input inverted *n* times. 
 100 MHz on both clocks with 4 ns of port budget. ``scan_en`` and ``test_mode`` must be 0 in functional
 mode.
 
-Hand-off views
---------------
+Views
+-----
 
-====================  ==========================================================
-View                  Contents
-====================  ==========================================================
-GDS                   the block's layout, with the kit's cells and macros merged
-LEF abstract          the L outline, pins, obstructions and M9 supply pins
-Liberty timing model  one for each corner, made from the routed block
-Netlist               the final Verilog netlist with scan stitched
-SPEF                  extracted parasitics of each corner
-SDC                   the constraints of ``func`` and ``shift``
-====================  ==========================================================
+``make views`` writes the hand-off views of the routed block to ``build/flow/views``. Every file comes
+from the routed database of the same run as the GDS, so a new route brings new views, and the step runs
+again only when that database, the netlist, the GDS, the constraints or the view script change.
+
+=============================  ==================================================================
+File                           Contents
+=============================  ==================================================================
+``goldeneye_pwe.gds``          the routed layout with the kit's cells merged and empty SRAMs
+``goldeneye_pwe.lef``          abstract: outline, signal pins on M4, M5 and M7, VDD and VSS on M9
+``goldeneye_pwe_slow.lib``     timing model at SS, 0.63 V, 100 C
+``goldeneye_pwe_fast.lib``     timing model at FF, 0.77 V, 0 C
+``goldeneye_pwe_slow.spef``    parasitics of the routed wires
+``goldeneye_pwe_fast.spef``    the same parasitics
+``goldeneye_pwe.v``            the final netlist, scan chains stitched
+``constraints/``               ``func.sdc`` and ``shift.sdc`` with the files that they source
+=============================  ==================================================================
+
+Each timing model is written in a session that has read only the libraries of its own corner, because
+with both corners loaded the fast model can take the slow corner's clock-to-output delays. The models follow
+the functional constraints behind the clock tree: clocks are propagated and the port budgets are taken
+from the mean clock arrival, as in sign-off. The input drivers are left out of these constraints
+(``::timing_views`` is set), so that the chip's own driver of the clock port is the only one in the
+arcs. An arc therefore starts at the block's clock pin, with the tree inside it, and is given against the
+slew at the pin and the load on the output.
+
+The kit has one set of extraction rules with a single model, so the two SPEF files are one extraction
+written twice. Both hold the same capacitance and total resistance as the flow's final report, and
+only the numbering of nodes and the split of a few wires differ. The corners differ in the cell
+libraries alone.
+
+The abstract blocks every layer that the block uses, M1 to M9 and the pad layer, over the whole
+bounding box. The kit's technology has no overlap layer, so a LEF cannot draw the L, and the notch is
+blocked with the rest.
+
+The following was not checked:
+
+* the models against flat timing of the block in a chip, since no chip exists yet
+* paths under exceptions with ``-to`` or ``-through``, which the models leave out (the bounds between
+  ``clk`` and ``pclk`` act inside the block only)
+* the ``shift`` mode, which has no timing model
+* antenna values, which the abstract does not carry
+* a connection of the chip's grid to the M9 supply pins through the blocked pad layer
+* placement of the network MAC in the notch, which needs the notch taken out of the abstract's
+  obstructions
+
+The SDC files source the sign-off installation's helper for ``at_mean_arrival`` from its installed
+path, and that file is not among the views.

@@ -88,6 +88,24 @@ global-route: cts
 	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk,\
 	  $(ORFS) do-grt)
 
+# hand-off views; each timing model is written in a session of its own, with only its corner's libraries
+VIEWS_DIR := $(FLOW_ROOT)/views
+VIEWS_RUN = VIEWS_DESIGN=$(FLOW_RESULTS)/6_final.odb VIEWS_SDC=constraints/func.sdc \
+  VIEWS_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl flow/layer_rc.tcl" \
+  VIEWS_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views
+views: final
+	$(call stage,views,$(FLOW_RESULTS)/6_final.odb $(ROUTED_NETLIST) $(ROUTED_GDS) $(CONSTRAINT_FILES) \
+	  flow/layer_rc.tcl flow/views.tcl,\
+	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints $(FLOW_ROOT)/logs && \
+	  $(VIEWS_RUN) VIEWS_CORNER=slow VIEWS_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" VIEWS_LEF=$(VIEWS_DIR)/goldeneye_pwe.lef \
+	    $(OPENROAD_EXE) -threads $(FLOW_THREADS) -log $(FLOW_ROOT)/logs/views_slow.log -exit flow/views.tcl && \
+	  $(VIEWS_RUN) VIEWS_CORNER=fast VIEWS_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
+	    $(OPENROAD_EXE) -threads $(FLOW_THREADS) -log $(FLOW_ROOT)/logs/views_fast.log -exit flow/views.tcl && \
+	  cp $(ROUTED_NETLIST) $(VIEWS_DIR)/goldeneye_pwe.v && cp $(ROUTED_GDS) $(VIEWS_DIR)/goldeneye_pwe.gds && \
+	  cp $(CONSTRAINT_FILES) $(VIEWS_DIR)/constraints)
+
 .PHONY: check-floorplan
 check-floorplan: place
 	CHECK_DEF=$(FLOOR_DEF) CHECK_STAGE=floorplan CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" \
