@@ -9,7 +9,7 @@ LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 
 .PHONY: all lint bench model unit early check-slvt check-grid ci signoff
 
-all: place views check-floorplan
+all: final views check-floorplan
 
 # the kit's cell models are read as they are; only warnings in the project's own files fail
 lint:
@@ -19,7 +19,7 @@ lint:
 
 # the testbench and its mutants, as sign-off runs them
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 model:
 	$(MAKE) -C model

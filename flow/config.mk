@@ -40,6 +40,11 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree
+# The tree is built of LVT buffers. The tree builder took RVT ones by itself, whose 510 to 550 ps of latency
+# at the slow corner left 60 to 115 ps of hold to mend at input ports and scan inputs (14,000 buffers).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,6 +1,8 @@
 # hooks are sourced inside a proc, and these are shared with the procs below
 global sram_clocks block dbu
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

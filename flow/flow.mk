@@ -17,6 +17,7 @@ FLOOR_DEF := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 PLACED_PICTURE := $(FLOW_REPORTS)/3_place.png
+CTS_DEF := $(FLOW_RESULTS)/4_cts.def
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
@@ -71,8 +72,8 @@ floorplan: synth
 	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOOR_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 place: floorplan
-	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
-	  flow/picture.tcl,\
+	$(call stage,place,$(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_units.tcl \
+	  flow/place_repair.tcl flow/picture.tcl,\
 	  $(ORFS) do-place && \
 	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$(PLACED_NETLIST) \
 	  $(OPENROAD_EXE) -exit flow/write_def.tcl && \
@@ -81,12 +82,31 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
-	  $(CONSTRAINT_FILES),\
-	  $(ORFS) do-cts)
+	  flow/scan_restitch.tcl flow/scan_units.tcl $(CONSTRAINT_FILES),\
+	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts
 	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk,\
 	  $(ORFS) do-grt)
+
+ROUTED_DEF := $(FLOW_RESULTS)/6_final.def
+ROUTED_NETLIST := $(FLOW_RESULTS)/6_final.v
+ROUTED_GDS := $(FLOW_RESULTS)/6_final.gds
+ROUTED_PICTURE := $(FLOW_REPORTS)/6_final.png
+
+.PHONY: route final
+route: global-route
+	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk,\
+	  $(ORFS) do-route)
+
+# The kit's memories have no layout, so they stay empty cells in the GDS and sign-off takes them as black
+# boxes. The kit gives no metal density rules for fill, so filler cells fill every row and no metal fill is
+# drawn.
+final: route
+	$(call stage,final,$(FLOW_RESULTS)/5_route.odb flow/config.mk flow/picture.tcl,\
+	  $(ORFS) do-finish && $(ORFS) GDS_ALLOW_EMPTY='fakeram.*' do-gds && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" DEF_FILE=$(ROUTED_DEF) \
+	  PICTURE=$(ROUTED_PICTURE) PICTURE_WIRES=1 openroad -no_init -exit flow/picture.tcl)
 
 # hand-off views; each timing model is written in a session of its own, with only its corner's libraries
 VIEWS_DIR := $(FLOW_ROOT)/views
@@ -113,22 +133,40 @@ check-floorplan: place
 	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" \
 	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 
-# worst setup slack of the placement at the slow corner, held to signoff/pending
-.PHONY: check-slack
+# worst setup slack of the placement at the slow corner, and setup and hold of the routed design with
+# extracted parasitics, held to signoff/pending
+KIT_FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
+SLACK_CHECK = CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_SDC=constraints/func.sdc \
+  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  CHECK_PENDING=signoff/pending
+
+.PHONY: check-slack check-routed-slack check-route
 check-slack: place
-	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
-	  CHECK_SDC=constraints/func.sdc CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_PENDING=signoff/pending \
+	$(SLACK_CHECK) CHECK_KEY=placed_setup CHECK_DEF=$(PLACED_DEF) CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
 
-# clock arrival, port-register skew and macro advance of the clock tree at both corners; the placement
-# estimate stands in for parasitics until CLOCK_SLOW_SPEF and CLOCK_FAST_SPEF are given
-CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
+# clock arrival, port-register skew and macro advance of the routed clock tree at both corners, with the
+# flow's extraction (the kit has one set of RC rules, so both corners read the same parasitics)
+CLOCK_DEF ?= $(ROUTED_DEF)
+CLOCK_SLOW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_FAST_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CLOCK_REPORT ?= $(FLOW_REPORTS)/check_clocks.txt
 .PHONY: check-clocks
-check-clocks: cts
+check-clocks: final
 	CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_SDC=constraints/func.sdc \
 	  CHECK_SLOW_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  CHECK_FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
 	  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) \
 	  CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) CHECK_REPORT=$(CLOCK_REPORT) \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_clocks.tcl
+
+check-routed-slack: final
+	$(SLACK_CHECK) CHECK_KEY=routed_setup CHECK_DEF=$(ROUTED_DEF) CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
+	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
+	$(SLACK_CHECK) CHECK_KEY=routed_hold CHECK_DEF=$(ROUTED_DEF) CHECK_LIBS="$(KIT_FAST_LIBS) $(MEMORY_LIBS_FF)" \
+	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
+
+# violations that the router left, held to signoff/pending
+check-route: route
+	CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt CHECK_PENDING=signoff/pending tclsh scripts/check_route.tcl

@@ -1,10 +1,14 @@
 # hooks are sourced inside a proc, and these are shared with the procs below
-global block dbu track macros placed
+global block dbu track macros placed stack_gap
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel 14.04
 set track 0.048
+
+# Macros stacked in a column stand 0.288 um apart. Abutted, the wire to an upper macro's lowest pin, 0.048 um
+# over its edge, came within M4 spacing of the obstruction of the macro below.
+set stack_gap 0.288
 
 # core L, in microns; the database keeps the core as a box, so the notch comes from the die
 set core [$block getCoreArea]
@@ -75,10 +79,10 @@ set mac_right [expr {$left + 4 * (2 * $mac_width + $channel)}]
 
 # receive contexts: one column against the MAC table, pins toward the decap beside the notch
 set context [find_macro u_decap.g_rx_context\[0\].u_sram.u_macro]
-set y [track_below [expr {$top - 4 * [height $context]}]]
+set y [track_below [expr {$top - 4 * [height $context] - 3 * $stack_gap}]]
 for {set index 0} {$index < 4} {incr index} {
   put [find_macro u_decap.g_rx_context\[$index\].u_sram.u_macro] $mac_right \
-    [expr {$y + $index * [height $context]}] MY
+    [expr {$y + $index * ([height $context] + $stack_gap)}] MY
 }
 if {$mac_right + [width $context] + $channel > $notch_x} {
   error "macros: no channel is left between the receive contexts and the notch"
@@ -91,7 +95,7 @@ set bank_width [width $bank]
 set bank_height [height $bank]
 set buffer_x [expr {$right - 4 * (2 * $bank_width + $channel)}]
 set buffer_y [track_above $bottom]
-if {$buffer_y + 2 * $bank_height > $notch_y} {
+if {$buffer_y + 2 * $bank_height + $stack_gap > $notch_y} {
   error "macros: the buffer columns ([expr {2 * $bank_height}] um) do not fit under the notch; rearrange the buffer"
 }
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -100,7 +104,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set number [expr {2 * $pair + $side}]
     put [find_macro u_reorder.u_buffer.g_bank\[$number\].u_sram_lo.u_macro] [expr {$x + $offset}] $buffer_y $orient
     put [find_macro u_reorder.u_buffer.g_bank\[$number\].u_sram_hi.u_macro] [expr {$x + $offset}] \
-      [expr {$buffer_y + $bank_height}] $orient
+      [expr {$buffer_y + $bank_height + $stack_gap}] $orient
   }
 }
 
@@ -111,7 +115,7 @@ set y $buffer_y
 foreach name $slots {
   set slot [dict get $macros $name]
   put $slot [expr {$buffer_x - [width $slot]}] $y R0
-  set y [expr {$y + [height $slot]}]
+  set y [expr {$y + [height $slot] + $stack_gap}]
 }
 put $link [expr {$buffer_x - [width $link]}] $y R0
 set slot_x [expr {$buffer_x - [width [dict get $macros [lindex $slots 0]]]}]
@@ -124,10 +128,10 @@ set x [expr {$slot_x - 2 * $channel - $column}]
 set y [track_above $bottom]
 set context_height [height [find_macro u_encap.g_tx_context\[0\].u_sram.u_macro]]
 put [find_macro u_encap.g_tx_context\[2\].u_sram.u_macro] $x $y MY
-put [find_macro u_encap.g_tx_context\[3\].u_sram.u_macro] $x [expr {$y + $context_height}] MY
+put [find_macro u_encap.g_tx_context\[3\].u_sram.u_macro] $x [expr {$y + $context_height + $stack_gap}] MY
 set x [expr {$x - $column}]
 put [find_macro u_encap.g_tx_context\[0\].u_sram.u_macro] $x $y R0
-put [find_macro u_encap.g_tx_context\[1\].u_sram.u_macro] $x [expr {$y + $context_height}] R0
+put [find_macro u_encap.g_tx_context\[1\].u_sram.u_macro] $x [expr {$y + $context_height + $stack_gap}] R0
 set x [expr {$x - $channel - $column}]
 put [find_macro u_encap.g_template\[2\].u_sram.u_macro] $x $y MY
 set x [expr {$x - $column}]
@@ -141,9 +145,9 @@ set instance [find_macro u_resolver.g_instance\[0\].u_sram.u_macro]
 set flood [find_macro u_resolver.g_flood\[0\].u_sram.u_macro]
 set pair_width [expr {[width $instance] + $channel + [width $flood]}]
 set x [expr {round((($left + $encap_x - $pair_width) / 2.0) / 0.054) * 0.054}]
-set y [track_below [expr {$mac_y - 2 * [height $instance]}]]
+set y [track_below [expr {$mac_y - 2 * [height $instance] - 2 * $stack_gap}]]
 for {set index 0} {$index < 2} {incr index} {
-  set row_y [expr {$y + $index * [height $instance]}]
+  set row_y [expr {$y + $index * ([height $instance] + $stack_gap)}]
   put [find_macro u_resolver.g_instance\[$index\].u_sram.u_macro] $x $row_y MY
   put [find_macro u_resolver.g_flood\[$index\].u_sram.u_macro] [expr {$x + [width $instance] + $channel}] $row_y R0
 }

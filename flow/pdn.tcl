@@ -110,7 +110,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M8 meshes the M9 straps over the macros alone: over the rows a strap of one net cuts the stacks from
 # every rail of the other net beneath it, which narrow straps on the rails did not avoid either
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
+# The rails stop three sites short of a macro's sides, as the rows do, since a rail that runs up to the edge
+# lies within spacing of the macro's M1 and M2 obstruction. Rows end a row short of a macro's ends, so no rail
+# runs along them; a halo there would also cut the M8 pair under the buffer, which alone joins its channels.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.162 0 0.162 0}
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_width -pitch 12.8 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

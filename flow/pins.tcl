@@ -26,6 +26,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 set west_top $height
 set encap_x $width
 set encap_right 0.0
+set buffer_x $width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -36,6 +37,9 @@ foreach inst [$block getInsts] {
     if {[string match u_encap.* $name]} {
       set encap_x [expr {min($encap_x, [$box xMin] / double($dbu))}]
       set encap_right [expr {max($encap_right, [$box xMax] / double($dbu))}]
+    }
+    if {[string match u_reorder.u_buffer.* $name]} {
+      set buffer_x [expr {min($buffer_x, [$box xMin] / double($dbu))}]
     }
   }
 }
@@ -170,9 +174,12 @@ set west [concat [ports apb_*] [ports pclk] [ports presetn] [ports clk] [ports r
   [ports test_mode] [ports scan_in*] [ports scan_out*] [stream acc_in_]]
 spread $west west M4 2.0 [expr {$west_top - 2.0}]
 
-# south edge: the resolver's outputs west of the encap, the traffic manager input below the encap
-spread [concat [stream tm_ac_out_] [stream tm_pw_out_]] south {M5 M7} 2.0 [expr {$encap_x - 2.0}]
+# South edge: the attachment-circuit output west of the encap, the traffic manager input below the encap,
+# and the pseudowire output between the encap and the buffer, beside the reorder output that feeds it.
+# Its 331 wires crossed the encap along the edge when these pins lay west of it.
+spread [stream tm_ac_out_] south {M5 M7} 2.0 [expr {$encap_x - 2.0}]
 spread [stream tm_in_] south {M5 M7} $encap_x $encap_right
+spread [stream tm_pw_out_] south {M5 M7} [expr {$encap_right + 1.0}] [expr {$buffer_x - 1.0}]
 
 # notch: network input on its vertical edge, network output on the west end of its horizontal edge
 spread [stream net_in_] notch_x M4 [expr {$notch_y + 2.0}] [expr {$height - 2.0}]

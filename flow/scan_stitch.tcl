@@ -1,78 +1,24 @@
 # hooks are sourced inside a proc, and these are shared with the procs below
-global block clock_of band
+global block band
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 16
 set band 5.0
 
-# the clock that reaches a flop, traced back through clock gates and buffers to its port
-set clock_of {}
-proc clock_of {net} {
-  global block clock_of
-  set name [$net getName]
-  if {[dict exists $clock_of $name]} {
-    return [dict get $clock_of $name]
-  }
-  set clock ""
-  foreach bterm [$net getBTerms] {
-    set clock [$bterm getName]
-  }
-  if {$clock eq ""} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
-              [[$input getMTerm] getName] in {CLK A}} {
-            set clock [clock_of [$input getNet]]
-          }
-        }
-      }
-    }
-  }
-  dict set clock_of $name $clock
-  return $clock
-}
+source [file join [file dirname [info script]] scan_units.tcl]
 
-# each synchronizer's first stage is followed by its own second stage, so no chain ends on a first stage
-# reset synchronizers are not scanned
-set units {clk {} pclk {}}
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] $inst
+set units {}
+dict for {clock members} [scan_units $block] {
+  foreach unit $members {
+    lassign [[lindex $unit 0] getLocation] x y
+    dict lappend units $clock [list $x $y $unit]
   }
-}
-foreach {name inst} $flops {
-  if {[regexp {^(.*)\.meta(.*)$} $name -> path bit]} {
-    if {![dict exists $flops $path.stable$bit]} {
-      error "scan_stitch: $name has no second stage $path.stable$bit"
-    }
-    set members [list $inst [dict get $flops $path.stable$bit]]
-  } elseif {[regexp {^(.*)\.stable(.*)$} $name -> path bit] && [dict exists $flops $path.meta$bit]} {
-    continue
-  } else {
-    set members [list $inst]
-  }
-  set clock [clock_of [[$inst findITerm CLK] getNet]]
-  if {$clock ni {clk pclk}} {
-    error "scan_stitch: $name is clocked by '$clock', not by clk or pclk"
-  }
-  lassign [$inst getLocation] x y
-  dict lappend units $clock [list $x $y $members]
 }
 
 # snake order over bands of the die, so that neighbours in a chain are neighbours on the die
 proc snake {units} {
-  set band_dbu [expr {$::band * [$::block getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y
-    set row [expr {int($y / $band_dbu)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
-  }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [scan_snake $units [expr {$::band * [$::block getDbUnitsPerMicron]}]]
 }
 
 # chains 0 to 14 share the clk flops by location, chain 15 takes pclk
@@ -101,7 +47,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net scan_in\[$chain\]]
   set length 0
   foreach unit [lindex $order $chain] {
-    foreach inst [lindex $unit 2] {
+    foreach inst $unit {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]

@@ -52,6 +52,7 @@ foreach row [$block getRows] {
   }
 }
 
-# the 14.04-um channels keep rows a site or two shorter once cut, so the bound on row pieces sits below 14 um
+# Rows stop three sites (0.162 um) short of a macro's sides and a row short of its ends, where the rails stop
+# too. The 14.04-um channels then keep rows of about 13.7 um, so the bound on row pieces sits below that.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 0 -halo_width_y 0 -row_min_width 13.5
+  -halo_width_x 0.162 -halo_width_y 0.27 -row_min_width 13.5
