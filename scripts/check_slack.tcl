@@ -1,6 +1,16 @@
-# A negative slack passes only while signoff/pending lists it under the key placed_setup with its figure
-# in ns, and only while the placement does no worse than that figure.
-set key placed_setup
+# A negative slack passes only while signoff/pending lists it under the check's key (placed_setup,
+# routed_setup or routed_hold) with its figure in ns, and only while the layout does no worse than that.
+set key $::env(CHECK_KEY)
+switch $key {
+  placed_setup {set path max; set stage "after placement, slow corner"}
+  routed_setup {set path max; set stage "after routing, slow corner, extracted"}
+  routed_hold {set path min; set stage "after routing, fast corner, extracted"}
+  default {
+    puts "FAIL slack: unknown key $key"
+    exit 1
+  }
+}
+set kind [expr {$path eq "max" ? "setup" : "hold"}]
 
 proc fail {message} {
   puts "FAIL slack: $message"
@@ -15,12 +25,20 @@ if {[catch {
     read_liberty $lib
   }
   read_def $::env(CHECK_DEF)
+  if {[string match routed_* $key]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(CHECK_SDC)
   source $::env(CHECK_RC)
-  estimate_parasitics -placement
-  set slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+  if {[string match routed_* $key]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(CHECK_RCX)
+  } else {
+    estimate_parasitics -placement
+  }
+  set slack [expr {[sta::worst_slack_cmd $path] * 1e9}]
 } message]} {
-  fail "the placed design could not be timed: $message"
+  fail "the design could not be timed: $message"
 }
 if {![string is double -strict $slack] || abs($slack) > 1e6} {
   fail "no timed path was found"
@@ -42,17 +60,17 @@ if {[file exists $::env(CHECK_PENDING)]} {
 
 set figure [format %+.3f $slack]
 if {$slack >= 0.0 && $listed eq ""} {
-  puts "pass slack: worst setup slack $figure ns after placement, slow corner, functional mode"
+  puts "pass slack: worst $kind slack $figure ns $stage, functional mode"
   exit 0
 }
 if {$slack >= 0.0} {
-  fail "worst setup slack $figure ns meets, so the $key row of $::env(CHECK_PENDING) must go"
+  fail "worst $kind slack $figure ns meets, so the $key row of $::env(CHECK_PENDING) must go"
 }
 if {$listed eq ""} {
-  fail "worst setup slack $figure ns after placement, and $::env(CHECK_PENDING) has no $key row"
+  fail "worst $kind slack $figure ns $stage, and $::env(CHECK_PENDING) has no $key row"
 }
 if {$slack < $listed - 0.0005} {
-  fail "worst setup slack $figure ns is worse than the $listed ns that $::env(CHECK_PENDING) lists"
+  fail "worst $kind slack $figure ns is worse than the $listed ns that $::env(CHECK_PENDING) lists"
 }
-puts "pass slack: worst setup slack $figure ns, no worse than the listed $listed ns"
+puts "pass slack: worst $kind slack $figure ns, no worse than the listed $listed ns"
 exit 0

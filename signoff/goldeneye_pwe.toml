@@ -2,10 +2,14 @@ include = "signoff/goldeneye_pwe.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results; -D results=FOLDER judges a copy
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
