@@ -45,6 +45,10 @@ export PLACE_DENSITY = 0.60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L
+# Hold is repaired before routing to 1 ps under zero, since at zero the repair also pads every end that meets
+# narrowly (5,700 buffers at global route for a few missed ends). The routed design is repaired to zero on
+# extracted wires (route_repair.tcl).
+export HOLD_SLACK_MARGIN = -1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

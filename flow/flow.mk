@@ -21,6 +21,8 @@ CTS_DEF := $(FLOW_RESULTS)/4_cts.def
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINT_FILES = $(sort $(wildcard constraints/*))
+# the functional constraints and what they source, which the flow reads; the shift mode is sign-off's alone
+FLOW_CONSTRAINTS = constraints/func.sdc constraints/common.tcl constraints/ports_func.tcl
 WITHDRAWN_PATHS = rtl tb constraints flow tools signoff
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
@@ -56,7 +58,7 @@ withdrawn:
 	tclsh flow/memories.tcl check $(WITHDRAWN_PATHS)
 
 synth: $(MEMORY_LIST) withdrawn
-	$(call stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(MEMORY_LIST),\
+	$(call stage,synth,$(RTL_FILES) $(FLOW_CONSTRAINTS) tools/synth.tcl $(MEMORY_LIST),\
 	  mkdir -p $(SYNTH_DIR) && MEMORY_LIBS_SS="$(MEMORY_LIBS_SS)" MEMORY_LEFS="$(MEMORY_LEFS)" \
 	  SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=goldeneye_pwe \
 	  SYNTH_SDC=constraints/func.sdc SYNTH_RTL="$(RTL_FILES)" FLOW_HOME=$(FLOW_HOME) \
@@ -64,7 +66,7 @@ synth: $(MEMORY_LIST) withdrawn
 	  mkdir -p $(FLOW_RESULTS) && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_synth.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOW_NETLIST) $(CONSTRAINT_FILES) $(MEMORY_LIST) flow/config.mk flow/outline.tcl \
+	$(call stage,floorplan,$(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(MEMORY_LIST) flow/config.mk flow/outline.tcl \
 	  flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl,\
 	  mkdir -p $(FLOW_RESULTS) && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	  echo "source $(abspath constraints/func.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc && \
@@ -82,7 +84,7 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
-	  flow/scan_restitch.tcl flow/scan_units.tcl $(CONSTRAINT_FILES),\
+	  flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS),\
 	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts
@@ -96,8 +98,8 @@ ROUTED_PICTURE := $(FLOW_REPORTS)/6_final.png
 
 .PHONY: route final
 route: global-route
-	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk,\
-	  $(ORFS) do-route)
+	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route_repair.tcl,\
+	  $(ORFS) POST_DETAIL_ROUTE_TCL=$(abspath flow/route_repair.tcl) do-route)
 
 # The kit's memories have no layout, so they stay empty cells in the GDS and sign-off takes them as black
 # boxes. The kit gives no metal density rules for fill, so filler cells fill every row and no metal fill is
@@ -158,7 +160,7 @@ check-clocks: final
 	  CHECK_SLOW_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  CHECK_FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
 	  CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_SLOW_SPEF=$(CLOCK_SLOW_SPEF) \
-	  CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) CHECK_REPORT=$(CLOCK_REPORT) \
+	  CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) CHECK_REPORT=$(CLOCK_REPORT) CHECK_PENDING=signoff/pending \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_clocks.tcl
 
 check-routed-slack: final

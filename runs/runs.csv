@@ -26,3 +26,11 @@ groute-16,global route,-0.007,-0.011,-0.0001,1121,,86438,clock-tree.rst
 groute-17,global route,-0.107,-0.823,0.001,2616,,,clock-tree.rst
 grid-1,detailed placement (grid check),0.006,0.0,,0.098,,83688,power-grid-check.rst
 ci-3,detailed placement (landing check),0.006,0.0,,,,,landing-check.rst
+cts-e1,clock tree (max skew 30 ps),-0.097,-1.478,,,,,routing.rst
+cts-e2,clock tree (chains restitched by leaf),,,,,,,routing.rst
+cts-e3,clock tree (restitched and LVT buffers),0.0003,0.0,0.006,,,,routing.rst
+route-0,detailed route (groute-16),,,,1121,5321,,routing.rst
+route-1,detailed route,0.024,0.0,,1119,21,84839,routing.rst
+route-2,detailed route,0.047,0.0,-0.017,884,0,,routing.rst
+route-3,detailed route,0.011,0.0,,951,0,85070,routing.rst
+route-4,detailed route with hold repair on extracted wires,0.011,0.0,0.005,1085,0,84804,routing.rst
