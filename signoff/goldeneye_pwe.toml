@@ -63,3 +63,35 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# crossings between clk and pclk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["block_ready", "u_apb.req", "u_registers.ack", "u_registers.busy"]
+reason = "request, acknowledge, busy and ready levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta"]
+modes = ["func"]
+reason = "clk's reset, synchronized for assertion and release by three flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_preset_sync.meta"]
+modes = ["func"]
+reason = "pclk's reset, synchronized for assertion and release by three flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
+to = ["u_registers.write", "u_registers.wdata", "u_registers.addr"]
+reason = "held while the request level is high, and taken in clk on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.reply_error", "u_registers.reply_data"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held while the acknowledge level is high, and taken in pclk on the synchronized acknowledge"
