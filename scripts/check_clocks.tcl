@@ -1,11 +1,29 @@
 set passed 0
 set failed 0
 
+# A miss passes only while signoff/pending has a row under the check's name, and a row under a check
+# that passes must go.
+set listed {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+  set pending [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending] \n] {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+  close $pending
+}
+
 proc verdict {ok name text} {
-  global passed failed
-  if {$ok} {
+  global passed failed listed
+  set known [expr {$name in $listed}]
+  if {$ok && !$known} {
     incr passed
     puts "pass $name: $text"
+  } elseif {$ok} {
+    incr failed
+    puts "FAIL $name: $text, so the $name row of signoff/pending must go"
+  } elseif {$known} {
+    incr passed
+    puts "pass $name: listed in signoff/pending: $text"
   } else {
     incr failed
     puts "FAIL $name: $text"
