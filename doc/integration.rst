@@ -58,23 +58,27 @@ Pins and outline
 
 The outline is an L in a 3:2 bounding box, with a notch at the northeast corner of 40% of the width by
 45% of the height. The notch belongs to the network MAC and MACsec block, and the block places nothing
-there. The outline follows the synthesized area at 63% utilization over the L. The plan's estimate was a
-box of 465 by 310 um, and the first synthesis gave 490.9 by 327.2 um with a notch of 196.3 by 147.2 um.
-The final figures come with the LEF abstract.
+there. The outline follows the synthesized area at 63% utilization over the L: 16,800 um2 of cells and
+62,607 um2 of macros give a box of 480.33 by 320.22 um, a notch of 192.13 by 144.18 um from x 288.198
+um and y 176.04 um, and 126,110 um2 over the L.
+
+The table gives the pins of the routed block (run route-3).
 
 =============================================  ====  ============================================  ======  ==========
 Port group                                     Pins  Edge and span                                 Layers  Mean pitch
 =============================================  ====  ============================================  ======  ==========
-``acc_in_*``, ``apb_*``, clocks, resets, scan  433   west, y 2 to 141 um, below the MAC table      M4      0.32 um
-``tm_ac_out_*``, ``tm_pw_out_*``               666   south, x 2 to 117 um, west of the encap       M5, M7  0.17 um
-``tm_in_*``                                    317   south, x 119 to 230 um, under the encap       M5, M7  0.35 um
-``net_in_*``                                   293   notch's vertical edge, 2 um in from each end  M4      0.46 um
-``net_out_*``                                  293   west half of the notch's horizontal edge      M5, M7  0.31 um
+``acc_in_*``, ``apb_*``, clocks, resets, scan  434   west, y 2.2 to 150.9 um, below the MAC table  M4      0.34 um
+``tm_ac_out_*``                                333   south, x 2.2 to 131.2 um, west of the encap   M5, M7  0.39 um
+``tm_in_*``                                    317   south, x 133.5 to 244.9 um, under the encap   M5, M7  0.35 um
+``tm_pw_out_*``                                333   south, x 246.2 to 288.8 um, between the       M5, M7  0.13 um
+                                                     encap and the buffer
+``net_in_*``                                   293   notch's vertical edge, y 178.2 to 318.0 um    M4      0.48 um
+``net_out_*``                                  293   west end of the notch's horizontal edge,      M5, M7  0.15 um
+                                                     x 290.3 to 333.4 um
 =============================================  ====  ============================================  ======  ==========
 
 A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42), the APB port has 84, and the clocks,
-resets and test ports 38. The spans and pitches are those of the planned 465 by 310 um outline and grow
-with the final one.
+resets and test ports 38.
 Pins stand 1 um clear of the M9 straps near them, and the pin script stops if a stretch of edge has
 fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
 ``net_in`` and ``net_out`` face the network MAC across the notch's edges, and the chip needs no routing

@@ -719,6 +719,7 @@ registers across this area, with the key multiplexer and the hash fold on its pa
 budgeted or the resolver's lookup stage is placed toward the MAC table.
 
 ``net_in`` is placed on the notch's vertical edge beside the decap, and ``net_out`` on the west half of
-the notch's horizontal edge, above the buffer. ``tm_ac_out`` and ``tm_pw_out`` leave the south edge west
-of the encap, and ``tm_in`` enters under the encap. ``acc_in``, ``apb``, the clocks, the resets and the
+the notch's horizontal edge, above the buffer. ``tm_ac_out`` leaves the south edge west of the encap,
+``tm_in`` enters under the encap, and ``tm_pw_out`` leaves between the encap and the buffer, beside the
+reorder output that feeds it. ``acc_in``, ``apb``, the clocks, the resets and the
 scan ports are on the west edge below the MAC table.
