@@ -14,10 +14,11 @@ module goldeneye_pwe_tb;
   logic pclk;
   logic rst_n;
   logic presetn;
-  longint cycle;
-  longint pcycle;
-  int epoch;
-  bit reset_window;
+  // the bench's own state starts defined, since gate-level runs fill every variable at random
+  longint cycle = 0;
+  longint pcycle = 0;
+  int epoch = 0;
+  bit reset_window = 1'b1;
 
   initial begin
     period_ns = 0.711111;
@@ -49,21 +50,21 @@ module goldeneye_pwe_tb;
   logic [31:0] acc_in_tkeep;
   logic acc_in_tlast;
   logic [19:0] acc_in_tuser;
-  logic acc_in_tvalid;
+  logic acc_in_tvalid = 1'b0;
   logic acc_in_tready;
 
   logic [255:0] net_in_tdata;
   logic [31:0] net_in_tkeep;
   logic net_in_tlast;
   logic [1:0] net_in_tuser;
-  logic net_in_tvalid;
+  logic net_in_tvalid = 1'b0;
   logic net_in_tready;
 
   logic [255:0] tm_in_tdata;
   logic [31:0] tm_in_tkeep;
   logic tm_in_tlast;
   logic [25:0] tm_in_tuser;
-  logic tm_in_tvalid;
+  logic tm_in_tvalid = 1'b0;
   logic tm_in_tready;
 
   logic [255:0] net_out_tdata;

@@ -30,9 +30,14 @@ package pwe_tb_stream;
     longint beats_taken;
     longint first_taken_cycle;
     longint last_taken_cycle;
+    int errors;
 
     function new(string name);
       this.name = name;
+      beat_index = 0;
+      presenting = 0;
+      idle = 0;
+      errors = 0;
       first_taken_cycle = -1;
     endfunction
 
@@ -69,6 +74,12 @@ package pwe_tb_stream;
                        output bit last, output logic [41:0] user);
       tb_frame f;
       int beats;
+      if (taken && !presenting) begin
+        errors++;
+        if (errors <= 20)
+          $display("BENCH ERROR %s: a beat was taken at cycle %0d that was never offered", name, cycle);
+        taken = 0;
+      end
       if (taken) begin
         f = frames[0];
         if (beat_index == 0) begin
@@ -160,6 +171,9 @@ package pwe_tb_stream;
     function new(string name, int field_bits);
       this.name = name;
       this.field_bits = field_bits;
+      in_frame = 0;
+      held_valid = 0;
+      errors = 0;
       first_cycle = -1;
     endfunction
 

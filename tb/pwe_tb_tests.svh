@@ -1923,6 +1923,7 @@ class pwe_tests;
     net_board.report_missing();
     bench_errors += ac_board.errors + pw_board.errors + net_board.errors;
     bench_errors += tm_ac_sink.errors + tm_pw_sink.errors + net_out_sink.errors;
+    bench_errors += acc_source.errors + net_source.errors + tm_source.errors;
     $display("run %s: tm_ac_out %0d frames, tm_pw_out %0d frames, net_out %0d frames, %0d cycles",
              test_name, ac_board.matched, pw_board.matched, net_board.matched, cycle);
     if (bench_errors != 0) begin
