@@ -28,8 +28,9 @@ model:
 unit:
 	$(MAKE) -C tests/unit latency
 
-check-slvt: place
+check-slvt: final
 	tclsh scripts/check_slvt.tcl $(PLACED_DEF)
+	tclsh scripts/check_slvt.tcl $(ROUTED_DEF)
 
 check-grid: place
 	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" openroad -no_init -exit scripts/check_grid.tcl

@@ -20,6 +20,8 @@ while {[gets $channel line] >= 0} {
   }
   if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} continue
   if {![string match "*_ASAP7_75t_*" $master]} continue
+  # filler and decap cells only fill rows, so they would dilute the share of a routed design
+  if {[string match "FILLER*" $master] || [string match "DECAP*" $master]} continue
   incr cells
   if {[string match "*_ASAP7_75t_SL" $master]} {
     incr slvt
