@@ -46,8 +46,9 @@ set_output_delay {*}$apb_outside -max 4000 $pclk_outputs
 set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 
 # the resets are held inactive through a shift and are asynchronous to both clocks, so they have no hold
-# relation to either; their setup stays timed against the 4-ns budget above
+# relation to either, and one shift cycle bounds their paths
 set_false_path -hold -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 
 # clock domain crossings
 # the functional crossings between clk and pclk stay bounded in this mode; no chain mixes the two clocks
