@@ -6,9 +6,9 @@ requirements, the plan and the sign-off limits. They worked concrete cases throu
 budgets. Every finding below has its failing case, its severity, the fix now in Goldeneye-PWE
 specification or the reason for none, and the test or run that covers it. A run named ``+test=`` is a run
 of the top-level testbench, and the reorder models are the Murphi models that ``make model`` checks.
-Every testbench run and both models pass. The sign-off checks named below (gate-level simulation,
-crossings, the power grid and IR drop) and the four-state reset simulation belong to the first full
-layout pass and have not been run yet, so the rows that rest on them alone are still open.
+Every testbench run and both models pass. The sign-off checks named below ran in the first whole
+sign-off run on the routed block (run signoff-1, see the run record of sign-off), and the own checks
+(``make reset-x``, ``make unit-gates``) run in the landing check.
 
 Plan review
 -----------
@@ -48,26 +48,30 @@ R9   After ``rst_n`` alone a source in mid-frame is    serious   ``tuser[0]`` ma
      taken as starting a frame, and an output cut                discards beats until one after reset, a cut
      in mid-frame joins the next frame.                          frame is never ended, and ``tready`` is gated
                                                                  by the synchronized reset.
-R10  A 165-um reorder buffer leaves 7.8-um             serious   The buffer takes 8 x 16.72 + 4 x 14 = 190 um      run First placement
-     channels that get no taps, beside 256 capture               under the notch. Channels that hold cells are
-     flops a column.                                             at least 14 um, and narrower gaps are blocked.
+R10  A 165-um reorder buffer leaves 7.8-um             serious   The buffer takes 8 x 16.72 + 4 x 14 = 190 um      run First placement,
+     channels that get no taps, beside 256 capture               under the notch. Channels that hold cells are     ``check-floorplan``,
+     flops a column.                                             at least 14 um, and narrower gaps are blocked.    sign-off placement
 R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid and
      straps never cross the rails or the macro                   straps over each channel and macro column, at     IR checks
      stripes.                                                    a pitch of at most 40 um. M8 only meshes M9.
 R12  The cell ceiling of 172,000 lets a netlist of     minor     None. The ceiling bounds synthesis settings,      run table, cells
      258,000 cells pass.                                         and the sizing parameter brings the count to      at each synthesis
                                                                  86,000, which the run table checks.
-R13  The 4- and 5-cycle latency bounds have no goal    minor     None in the limits. Unit benches of the           ``reorder_read_latency_tb``,
-     in the limits.                                              reorder buffer and the MAC table measure both     ``mac_lookup_latency_tb``
-                                                                 on RTL and on netlists.
+R13  The 4- and 5-cycle latency bounds have no goal    minor     None in the limits. Unit benches of the           ``make unit`` (RTL),
+     in the limits.                                              reorder buffer and the MAC table measure both     ``make unit-gates``
+                                                                 on RTL and on netlists: 4 and 5 cycles.           (netlists)
 R14  The cell estimate left out the buffer datapath    minor     The estimate is about 97,000, and the sizing      run table, first
      and the resolver's frame holding.                           parameter is set from the first synthesis.        synthesis
 R15  Above 64 contexts a 43rd macro is needed.         minor     Stated, and the floorplan places it.              floorplan script
 R16  A 2.5-um sliver lies between the 168-um buffer    minor     A hard placement blockage covers it, and the      ``check-floorplan``
-     columns and the notch.                                      box must be at least 306 um tall.
+     columns and the notch.                                      box must be at least 306 um tall. The columns
+                                                                 now stand 168.3 um tall with their stacking
+                                                                 gap, and the sliver of 7.2 um is blocked.
 R17  The early SRAM clock shrinks to about 30 ps at    minor     One or two hold buffers are budgeted for each     sign-off hold at the
-     FF, which leaves about zero hold slack at the               macro input.                                      fast corner
-     macro inputs.
+     FF, which leaves about zero hold slack at the               macro input. Sign-off hold passes at FF (worst    fast corner (passes),
+     macro inputs.                                               +5.0 ps), but the macros are clocked only 30 ps   ``check-clocks``
+                                                                 ahead at SS on the median, and the MAC table's    (macro advance, a
+                                                                 up to 18 ps late.                                 listed miss)
 R18  With ``tm_in`` frames A, B, A on one pseudowire,  minor     Each frame in flight is compared.                 ``+test=encap``
      comparing only the previous frame repeats a
      sequence number.
@@ -78,9 +82,11 @@ R20  The UDP length is never set.                      minor     The encap sets 
 R21  After ``rst_n`` alone the tables keep their       minor     The forwarding enable resets to off, so           ``+test=reset_traffic``
      contents while the registers and static MAC                 software restores the state before traffic is
      entries are lost.                                           forwarded.
-R22  Scan chains could end on a synchronizer's first   minor     Both rules are in the specification.              sign-off crossing
-     stage, and the reset bypass in ``shift`` needs                                                                check, both modes
-     its own crossing entry.
+R22  Scan chains could end on a synchronizer's first   minor     Both rules are in the specification. Sign-off     sign-off crossing
+     stage, and the reset bypass in ``shift`` needs              searches crossings in ``func`` alone, and         check (passes in
+     its own crossing entry.                                     ``shift`` only shifts the chains, so the bypass   ``func``), ``make
+                                                                 has no entry; ``make scan-shift`` shifts every    scan-shift``
+                                                                 chain through it.
 R23  The 35% SLVT limit has no sign-off figure.        minor     The project's own script counts it.               SLVT count of the
                                                                                                                    flow
 ===  ================================================  ========  ================================================  ============================
@@ -96,8 +102,8 @@ Id  Failing case                                     Severity  Status and outcom
 ==  ===============================================  ========  ==============================================  ========================
 S1  A reset asserted asynchronously into logic       serious   Fixed. Both resets are synchronized for         ``+test=reset_traffic``,
     with synchronous resets can reach registers in             assertion and release, and only the             four-state reset
-    different cycles.                                          synchronized reset reaches registers, gate      simulation
-                                                               enables, ``tready`` gates and SRAM write
+    different cycles.                                          synchronized reset reaches registers, gate      simulation (``make
+                                                               enables, ``tready`` gates and SRAM write        reset-x``)
                                                                enables.
 S2  With every reorder context busy, an              serious   Fixed. The frame is forwarded and the expected  ``+test=reorder``
     out-of-order frame was dropped, so every later             number set to its number plus 1, so a late

@@ -116,10 +116,29 @@ a DEF that does not exist                                         ``FAIL load: .
 The script exits 1 in each case, and ``make check-clocks`` stops. A run takes 6 to 8 minutes on four
 threads and 3.6 GB.
 
+Routed design
+-------------
+
+``make check-clocks`` now judges the routed DEF with the flow's extraction (one SPEF for both corners,
+since the kit has one set of RC rules), and passes a miss only while ``signoff/pending`` lists it under
+the check's name. On route-4 the tree of LVT buffers and the taps of the macros give:
+
+==========================================  ============================  ============================
+figure (route-4, SS / FF)                   run clocks-1 (cts-16 tree,    route-4 (LVT tree, routed,
+                                            placement estimate)           extracted)
+==========================================  ============================  ============================
+``clk`` port-register skew (bar 35.6 ps)    163.7 / 107.7 ps              55.7 / 52.7 ps
+``clk`` port registers, least to most       612.9 to 776.6 ps (SS)        354.2 to 409.9 ps (SS)
+macro advance, least / median / most (SS)   -126.1 / 9.3 / 88.1 ps        -17.7 / 29.9 / 47.6 ps
+``pclk`` port-register skew                 19.3 / 18.5 ps                1.5 / 3.0 ps
+==========================================  ============================  ============================
+
+The three misses are listed in ``signoff/pending``. Sign-off's own skew and port checks pass on the
+same layout (run signoff-1), and its hold at FF, which judges what the advance leaves at the macro
+inputs, passes by 4.7 ps.
+
 Not checked
 -----------
 
-No routed design exists, so the SPEF input (``CLOCK_SLOW_SPEF`` and ``CLOCK_FAST_SPEF``) has not run.
 The advance at FF has no bar of its own, since fast-corner hold judges what it leaves at the macro
-inputs. The ``shift`` mode is not measured. The clock-tree stage does not write ``4_cts.def`` itself,
-so ``make check-clocks`` reads whatever DEF was last written from its database.
+inputs. The ``shift`` mode is not measured.

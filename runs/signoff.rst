@@ -1,0 +1,127 @@
+First whole sign-off run
+========================
+
+Run signoff-1 is the first whole ``signoff run`` on the routed block, in both modes, at SS, TT and FF
+with extracted parasitics. It judged layout route-4, which ``make final`` built at commit a4f1a25 from
+the frozen RTL (commit 4c23f3c, tag ``rtl-freeze``), from a copy of the flow's results
+(``-D results=build/r4``), on 6 cores, and took 2 hours 25 minutes; the DRC windows took most of the
+last hour. It ran with ``--record``, so ``runs/signoff.csv`` is sign-off's own output for this run. A run
+on the layout before it (route-1, stopped after 75 minutes) had found the faults that route-2 and
+route-3 mended: 21 registers that the scan stitching had rewired (``equiv`` and ``rtl``, see the
+routing record), the shift-mode hold of ``presetn`` at its first synchronizer stage, and 120 crossings
+with no entry.
+
+.. code-block:: text
+
+   SIGNOFF FAIL goldeneye_pwe (not signed off): 23 passed; failed: gatesim, ir, drc, clocks, constrained;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed
+------
+
+====================  ==============================================================================
+Check                 Figures and notes (signoff-1)
+====================  ==============================================================================
+design, bench         11 runs, 248.4 Gb/s each way in ``+test=workload``
+coverage              99.9% of lines, 99.5% of branches
+mutants               28 of 30 and 19 of 20 caught; survivors as in the testbench README
+size                  93,638 cells at synthesis, 38,355 registers
+equiv, rtl            the final netlist equals the synthesized one and the RTL, with ``scan_en`` and
+                      ``test_mode`` at 0
+structure, crossings  120 crossings, each under one of the five entries of the configuration
+                      (``func``; sign-off searches ``shift`` for none, since it only shifts)
+placement, macros     42 macros legal, every supply pin on the grid
+grid, routing         one grid for each supply; 0 router violations, 1,580,816 um of wire, 1,447,325 vias
+lvs                   the GDS's metal and vias traced to every pin; the memories are black boxes
+parasitics, corners   one set of RC rules serves SS and FF
+slack                 36 of 36: setup +10.5 ps at SS in ``func`` (+5.06 ns in ``shift``), hold +15.5,
+                      +9.3 and +4.7 ps at SS, TT and FF in both modes
+electrical            slew and capacitance at every corner; no fanout limit is given
+power                 309.8 mW at TT over the workload, 267.6 mW of it the memories' stated figures
+sdc, exceptions       16 exceptions, each with its reason
+goals                 the throughput goal
+====================  ==============================================================================
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1445 s
+   PASS  mutants      2 of 2 items passed, 7667 s
+   figures: ... power_mw=309.82 period_ns=0.71111 setup_slack_ns=0.010522 hold_slack_ns=0.004697
+
+Failed, by class
+----------------
+
+Each failure stands in ``signoff/pending`` with its figure, or has been mended as said.
+
+Gate-level simulation (mended). All 22 runs, on the synthesized and the final netlist, crashed in the
+testbench from three of the four starts. Sign-off fills every variable with random bits, and an input
+``tvalid`` of the testbench came up high together with the netlist's ``tready`` before reset had
+acted, so a source took a beat out of an empty queue:
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed1, seed3, ones: %Error: tb/pwe_tb_stream.sv:75: Null pointer dereferenced
+
+The testbench now starts its own state defined and fails cleanly on a beat it never offered (commit
+bf4b08a). Run signoff-gs (``--only gatesim`` on the same layout) passes all 22 runs from all four
+starts.
+
+Constraints (mended). The shift-mode constraints cut hold from the resets but timed their setup
+against a clock, which sign-off's constraint check refuses for an asynchronous input:
+
+.. code-block:: text
+
+   fail port_hold: 2 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): presetn, rst_n
+
+One shift cycle now bounds them (commit 06bdbdd), and the early run of the landing check passes
+``constrained`` with it.
+
+Static IR drop (open). VDD drops 2.92%, but VSS drops 4.16% against 3%:
+
+.. code-block:: text
+
+   fail drop/VSS: 4.1604 % (at most 3), 29.1 mV at u_decap.captured[0][6]$_DFFE_PP_ (239.301, 180.9)
+
+The worst 20-um squares lie in the decap beside the receive contexts (x 220 to 260 um, y 180 to
+240 um), where the rails carry the current of the densest logic to M9 pairs 40 um apart. Straps
+20 um apart were tried on the same netlist and stopped at the pin script, because the pseudowire
+output's 333 pins then no longer fit between the straps on their 43-um stretch of the south edge.
+
+DRC (open). One rule fails beyond those that stock blocks break:
+
+.. code-block:: text
+
+   fail rule/M7.W.2: 6426 of 'Max. horizontal width of M7 : 640nm' at (155.26, 87.48) in goldeneye_pwe, ... stock blocks have none
+   note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+   note: 428055 markers lie in 23 rules that stock blocks break too, and are not judged
+
+The markers lie under the M9 straps, one every 0.54 um: each via stack from a rail up to M9 lands on
+an M7 pad as wide as the 1.6-um strap. M7 straps of 0.544 um under each M9 strap, joined to the rails
+and to M9, would keep the pads narrow.
+
+Clock skew at port registers (open). Two of 2,823 port registers are 47 ps after the mean arrival,
+against 5% of the period (35.6 ps):
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.047403 ns (at most 0.035556), u_mac_table.macro_row[3][0]$_DFF_P_/CLK at 0.4263, mean 0.3789; 2 of 2823 port registers over
+
+They are MAC table flops that end two scan chains and so drive ``scan_out``. The stitching after the
+tree picks each chain's last flop by its distance from the port alone; it should also take one whose
+clock arrives near the mean.
+
+Not applicable
+--------------
+
+``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block: the design is one flat
+level, so flat timing across a hierarchy has nothing to join), ``frozen``, ``rebuilt`` and ``faults``
+(none listed), and ``record``, which wrote the figures rather than comparing them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4c23f3c (tag ``rtl-freeze``), the RTL of route-4 and signoff-1. Its last
+change padded the oldest-context sweep's tables, so that the netlist proof needs no don't-care for
+unknown reads. None of the failures above calls for an RTL change. The outline that 63% over the L
+gives from this RTL is a box of 480.33 by 320.22 um with a notch of 192.13 by 144.18 um at x 288.198
+um, y 176.04 um, 126,110 um2 over the L, from 16,800 um2 of cells and 62,607 um2 of macros.
