@@ -40,13 +40,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 set units [scan_units $block]
-set order {}
-set clk_units [by_leaf [dict get $units clk]]
-set share [expr {double([llength $clk_units]) / ($chains - 1)}]
-for {set chain 0} {$chain < $chains - 1} {incr chain} {
-  lappend order [lrange $clk_units [expr {int(round($chain * $share))}] [expr {int(round(($chain + 1) * $share)) - 1}]]
-}
-lappend order [by_leaf [dict get $units pclk]]
+set order [scan_split [by_leaf [dict get $units clk]] [by_leaf [dict get $units pclk]] $chains]
 
 # Each chain is turned round the unit nearest its scan ports, so that the last flop sits near scan_out
 # and the first near scan_in. The one long step this costs lies inside the chain, in the shift path alone.

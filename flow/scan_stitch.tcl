@@ -22,13 +22,7 @@ proc snake {units} {
 }
 
 # chains 0 to 14 share the clk flops by location, chain 15 takes pclk
-set order {}
-set clk_units [snake [dict get $units clk]]
-set share [expr {double([llength $clk_units]) / ($chains - 1)}]
-for {set chain 0} {$chain < $chains - 1} {incr chain} {
-  lappend order [lrange $clk_units [expr {int(round($chain * $share))}] [expr {int(round(($chain + 1) * $share)) - 1}]]
-}
-lappend order [snake [dict get $units pclk]]
+set order [scan_split [snake [dict get $units clk]] [snake [dict get $units pclk]] $chains]
 
 proc port_net {name} {
   set bterm [$::block findBTerm $name]

@@ -133,3 +133,14 @@ proc scan_tail {block chain} {
   }
   return $input
 }
+
+# chains 0 to 14 share the clk units in the given order, chain 15 takes pclk
+proc scan_split {clk_units pclk_units chains} {
+  set order {}
+  set share [expr {double([llength $clk_units]) / ($chains - 1)}]
+  for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    lappend order [lrange $clk_units [expr {int(round($chain * $share))}] [expr {int(round(($chain + 1) * $share)) - 1}]]
+  }
+  lappend order $pclk_units
+  return $order
+}
