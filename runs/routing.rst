@@ -88,8 +88,21 @@ buffer that drives each scan output; where the placement had shared that buffer 
 and the last flop's functional loads, those loads moved to another flop. The walk back from the scan
 output now stops at the first net with another load. Route-3 was proved equal to the RTL in 36 s.
 
-Not yet checked
----------------
+Landing checks on the route
+---------------------------
 
-The hold repair on extracted wires, the hold margin under zero and the shift-mode reset exception had
-not yet been through a route when this record was written; the sign-off record gives their results.
+``make check-route`` counts the violations in the router's report and passes only while
+``signoff/pending`` lists them under ``routed_drc``. It passes on route-4 (0 violations), and it failed
+on the report of route-0 and on a report that does not exist:
+
+.. code-block:: text
+
+   FAIL route: the router left 5321 violations (13 Lef58EolKeepOut, 4686 Metal Spacing, 622 Short), and signoff/pending has no routed_drc row
+   FAIL route: the router's report build/lead/none.rpt is missing
+
+``make check-routed-slack`` times the routed DEF in the router with the platform's extraction rules:
+setup at SS with the slow libraries, then hold at FF with the fast ones. On route-4 it reads +0.032 ns
+of setup and -0.021 ns of hold, which failed until ``signoff/pending`` listed it (``routed_hold``). The
+router's own repair read +0.005 ns on its database, and sign-off reads +0.0047 ns on the same layout
+(run signoff-1), so this check reads hold about 25 ps worse than sign-off. Its worst ends are a scan
+input from ``scan_in[6]`` and scan inputs between leaves.
