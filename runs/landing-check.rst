@@ -66,3 +66,21 @@ fresh clone in about 21 minutes on 8 threads:
    PASS equivalence
    PASS bench
    10 passed, 0 failed
+
+Fourth run
+----------
+
+From the RTL freeze on, the landing check runs the flow through routing and the GDS and holds the routed
+design to ``signoff/pending``. At commit 355bd87 it passed on a fresh clone in 33.5 minutes on 8
+threads, with a sign-off run of two cores beside it. The clean build reproduced route-4: the same
+routed slack, SLVT count and clock figures.
+
+.. code-block:: text
+
+   pass slack: worst setup slack +0.032 ns after routing, slow corner, extracted, functional mode
+   pass slack: worst hold slack -0.021 ns, no worse than the listed -0.021 ns
+   pass slvt: 5304 of 134244 cells are SLVT, 4.0% against at most 35%
+   pass route: the router left no violation
+   pass macro-advance: listed in signoff/pending: slow corner, 42 of 42 macros: least -17.7 ps ...
+   Verdict: EQUIVALENT (exit 0)
+   17 passed, 0 failed
