@@ -37,6 +37,7 @@ R5   An access frame with a bad FCS has left by its    serious   ``tuser[1]`` ma
 R6   Registers behind clock gates miss the             serious   Each gate enable is the update enable or the      ``+test=reset_traffic``,
      synchronous reset, so a reorder context keeps               reset, and the clock-gate wrapper takes the       sign-off gate-level
      chunks that the free list also holds.                       reset as a port.                                  runs from all ones
+                                                                                                                   (pass, run signoff-gs)
 R7   After 70 lost frames or a peer restart the        serious   A frame beyond the window, or a stale frame       ``+test=reorder``,
      expected number never moves, and every later                after a run of 7, resynchronizes the pseudowire   reorder message
      frame is dropped.                                           to its number plus 1.                             model
@@ -51,9 +52,10 @@ R9   After ``rst_n`` alone a source in mid-frame is    serious   ``tuser[0]`` ma
 R10  A 165-um reorder buffer leaves 7.8-um             serious   The buffer takes 8 x 16.72 + 4 x 14 = 190 um      run First placement,
      channels that get no taps, beside 256 capture               under the notch. Channels that hold cells are     ``check-floorplan``,
      flops a column.                                             at least 14 um, and narrower gaps are blocked.    sign-off placement
-R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid and
-     straps never cross the rails or the macro                   straps over each channel and macro column, at     IR checks
-     stripes.                                                    a pitch of at most 40 um. M8 only meshes M9.
+R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid check
+     straps never cross the rails or the macro                   straps over each channel and macro column, at     (passes) and IR check
+     stripes.                                                    a pitch of at most 40 um. M8 only meshes M9.      (VSS 4.16%, a listed
+                                                                                                                   miss)
 R12  The cell ceiling of 172,000 lets a netlist of     minor     None. The ceiling bounds synthesis settings,      run table, cells
      258,000 cells pass.                                         and the sizing parameter brings the count to      at each synthesis
                                                                  86,000, which the run table checks.
