@@ -41,5 +41,9 @@ early: place
 ci:
 	scripts/ci.sh
 
+# cores for the sign-off command; its checks at this size take up to about 36 GB
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh

@@ -1,45 +1,8 @@
 #!/usr/bin/env bash
 # runs every step of the landing check, the slow ones side by side, and fails if any step fails
 set -uo pipefail
-mkdir -p build/ci
-passed=0
-failed=0
-declare -A jobs
-
-report() {
-  local name=$1 status=$2 lines=$3
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name (last lines of build/ci/$name.log follow)"
-    tail -n "$lines" "build/ci/$name.log"
-  fi
-}
-
-step() {
-  local name=$1
-  shift
-  "$@" > "build/ci/$name.log" 2>&1
-  report "$name" $? 30
-}
-
-# a step in the background, reported by finish
-start() {
-  local name=$1
-  shift
-  "$@" > "build/ci/$name.log" 2>&1 &
-  jobs[$name]=$!
-}
-
-finish() {
-  local name
-  for name in "$@"; do
-    wait "${jobs[$name]}"
-    report "$name" $? 40
-  done
-}
+STEP_LOGS=build/ci
+source "$(dirname "$0")/steps.sh"
 
 step withdrawn make withdrawn
 step lint make lint
@@ -64,5 +27,4 @@ start reset-x make reset-x
 start unit-gates make unit-gates
 finish routed-slack equivalence clocks scan-shift reset-x unit-gates bench
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
