@@ -1,5 +1,5 @@
 # own gate-level checks: scan shift through every chain, control outputs after reset from all x, and the
-# latency benches on netlists of their units
+# latency benches on netlists of their units and on the routed block
 include tools/simulation.mk
 
 GATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
@@ -29,7 +29,7 @@ define netlist_present
 	@test -f $(GATE_NETLIST) || { echo "no netlist $(GATE_NETLIST)"; exit 1; }
 endef
 
-.PHONY: scan-shift reset-x unit-gates
+.PHONY: scan-shift reset-x unit-gates latency-final
 
 # chains are traced in the netlist and held to the flow's record unless SCAN_RECORD is empty
 SCAN_MAP = $(GATE_BUILD)/scan/scan_chain_map.sv
@@ -65,7 +65,10 @@ define unit_synth
 	grep -E '^(cells|registers|worst slack) ' $(UNIT_BUILD)/$(1)/synth.log
 endef
 
-# the specification's bound is held here as well as in the bench
+# the specification's bounds are held here as well as in the benches
+READ_BOUND := 4
+LOOKUP_BOUND := 5
+
 define latency_check
 	figure=$$(sed -n 's/^FIGURE $(2) //p' $(1)); echo "$(2) $$figure, bound $(3)"; \
 	  [ -n "$$figure" ] && [ $$figure -le $(3) ]
@@ -75,6 +78,23 @@ unit-gates: $(MEMORY_LIST) $(VT_CELL_MODELS)
 	$(call unit_synth,pwe_reorder_buffer,$(REORDER_BUFFER_RTL))
 	$(call unit_synth,pwe_mac_table,$(MAC_TABLE_RTL))
 	$(call bench_run,reorder_read_latency_tb,$(REORDER_READ_FILES),$(UNIT_BUILD)/reorder_read.log)
-	$(call latency_check,$(UNIT_BUILD)/reorder_read.log,reorder_read_cycles,4)
+	$(call latency_check,$(UNIT_BUILD)/reorder_read.log,reorder_read_cycles,$(READ_BOUND))
 	$(call bench_run,mac_lookup_latency_tb,$(MAC_LOOKUP_FILES),$(UNIT_BUILD)/mac_lookup.log)
-	$(call latency_check,$(UNIT_BUILD)/mac_lookup.log,mac_lookup_cycles,5)
+	$(call latency_check,$(UNIT_BUILD)/mac_lookup.log,mac_lookup_cycles,$(LOOKUP_BOUND))
+
+# both bounds on the whole block, RTL first; requests are forced and results read through the registers
+# and macros that keep their RTL names in the routed netlist
+LATENCY_BUILD := $(GATE_BUILD)/latency
+LATENCY_BENCH = $(MODELS) $(1) $(LATENCY_BUILD)/$(2)_probes.sv tests/latency/block_latency_tb.sv
+
+latency-final: $(VT_CELL_MODELS)
+	@test -f $(ROUTED_NETLIST) || { echo "no netlist $(ROUTED_NETLIST)"; exit 1; }
+	mkdir -p $(LATENCY_BUILD)
+	tclsh tests/latency/latency_probes.tcl $(LATENCY_BUILD)/rtl_probes.sv
+	$(call bench_run,block_latency_tb,$(call LATENCY_BENCH,$(RTL_FILES),rtl),$(LATENCY_BUILD)/rtl.log)
+	$(call latency_check,$(LATENCY_BUILD)/rtl.log,reorder_read_cycles,$(READ_BOUND))
+	$(call latency_check,$(LATENCY_BUILD)/rtl.log,mac_lookup_cycles,$(LOOKUP_BOUND))
+	tclsh tests/latency/latency_probes.tcl $(LATENCY_BUILD)/final_probes.sv $(ROUTED_NETLIST)
+	$(call bench_run,block_latency_tb,$(call LATENCY_BENCH,$(ROUTED_NETLIST),final),$(LATENCY_BUILD)/final.log)
+	$(call latency_check,$(LATENCY_BUILD)/final.log,reorder_read_cycles,$(READ_BOUND))
+	$(call latency_check,$(LATENCY_BUILD)/final.log,mac_lookup_cycles,$(LOOKUP_BOUND))
