@@ -62,7 +62,8 @@ start clocks make check-clocks
 start scan-shift make scan-shift
 start reset-x make reset-x
 start unit-gates make unit-gates
-finish routed-slack equivalence clocks scan-shift reset-x unit-gates bench
+start latency-final make latency-final
+finish routed-slack equivalence clocks scan-shift reset-x unit-gates latency-final bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
