@@ -25,6 +25,7 @@ start clocks make check-clocks
 start scan-shift make scan-shift
 start reset-x make reset-x
 start unit-gates make unit-gates
-finish routed-slack equivalence clocks scan-shift reset-x unit-gates bench
+start latency-final make latency-final
+finish routed-slack equivalence clocks scan-shift reset-x unit-gates latency-final bench
 
 summary
