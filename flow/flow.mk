@@ -112,21 +112,48 @@ final: route
 
 # hand-off views; each timing model is written in a session of its own, with only its corner's libraries
 VIEWS_DIR := $(FLOW_ROOT)/views
+VIEWS_CORNERS = slow typical fast
+VIEWS_LIBS_slow = $(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)
+VIEWS_LIBS_typical = $(subst _SS_nldm_,_TT_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_TT)
+VIEWS_LIBS_fast = $(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)
 VIEWS_RUN = VIEWS_DESIGN=$(FLOW_RESULTS)/6_final.odb VIEWS_SDC=constraints/func.sdc \
   VIEWS_RC="$(FLOW_HOME)/platforms/asap7/setRC.tcl flow/layer_rc.tcl" \
   VIEWS_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_DIR=$(VIEWS_DIR)
 
+# The slow session also writes the abstract and the reference registers of the port budgets. The copies of
+# the constraints source those registers in place of the sign-off helper, so that they read on their own.
 .PHONY: views
 views: final
 	$(call stage,views,$(FLOW_RESULTS)/6_final.odb $(ROUTED_NETLIST) $(ROUTED_GDS) $(CONSTRAINT_FILES) \
 	  flow/layer_rc.tcl flow/views.tcl,\
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints $(FLOW_ROOT)/logs && \
-	  $(VIEWS_RUN) VIEWS_CORNER=slow VIEWS_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" VIEWS_LEF=$(VIEWS_DIR)/goldeneye_pwe.lef \
-	    $(OPENROAD_EXE) -threads $(FLOW_THREADS) -log $(FLOW_ROOT)/logs/views_slow.log -exit flow/views.tcl && \
-	  $(VIEWS_RUN) VIEWS_CORNER=fast VIEWS_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
-	    $(OPENROAD_EXE) -threads $(FLOW_THREADS) -log $(FLOW_ROOT)/logs/views_fast.log -exit flow/views.tcl && \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_RUN) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(VIEWS_LIBS_$(corner))" \
+	    $(if $(filter slow,$(corner)),VIEWS_LEF=$(VIEWS_DIR)/goldeneye_pwe.lef \
+	      VIEWS_ARRIVAL=$(VIEWS_DIR)/constraints/mean_arrival.tcl) \
+	    $(OPENROAD_EXE) -threads $(FLOW_THREADS) -log $(FLOW_ROOT)/logs/views_$(corner).log -exit flow/views.tcl && ) \
 	  cp $(ROUTED_NETLIST) $(VIEWS_DIR)/goldeneye_pwe.v && cp $(ROUTED_GDS) $(VIEWS_DIR)/goldeneye_pwe.gds && \
-	  cp $(CONSTRAINT_FILES) $(VIEWS_DIR)/constraints)
+	  cp $(CONSTRAINT_FILES) $(VIEWS_DIR)/constraints && \
+	  sed -i 's|^source /opt/signoff/sdc.tcl$$|source [file join [file dirname [info script]] mean_arrival.tcl]|' \
+	    $(VIEWS_DIR)/constraints/*.sdc && \
+	  ! grep -l /opt/signoff $(VIEWS_DIR)/constraints/*)
+
+# the views against the netlist, the pin plan and the routed block's own timing at each corner; each corner
+# takes one session on the routed block and one on the model, and every corner runs before the verdict
+VIEWS_CHECK = CHECK_VIEWS=$(VIEWS_DIR) CHECK_DEF=$(ROUTED_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)"
+VIEWS_CHECK_DIR = $(FLOW_REPORTS)/views_check
+.PHONY: check-views
+check-views: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	status=0; \
+	$(VIEWS_CHECK) CHECK_STEP=ports CHECK_CORNERS="$(VIEWS_CORNERS)" tclsh scripts/check_views.tcl || status=1; \
+	$(foreach mode,func shift,$(VIEWS_CHECK) CHECK_STEP=constraints CHECK_MODE=$(mode) \
+	  CHECK_LIBS="$(VIEWS_LIBS_slow)" $(OPENROAD_EXE) -exit scripts/check_views.tcl || status=1; ) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK) CHECK_STEP=flat CHECK_CORNER=$(corner) \
+	  CHECK_LIBS="$(VIEWS_LIBS_$(corner))" CHECK_FIGURES=$(VIEWS_CHECK_DIR)/$(corner).txt \
+	  $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit scripts/check_views.tcl && \
+	  $(VIEWS_CHECK) CHECK_STEP=model CHECK_CORNER=$(corner) CHECK_FIGURES=$(VIEWS_CHECK_DIR)/$(corner).txt \
+	  CHECK_TECH_LEF=$(firstword $(KIT_LEFS)) $(OPENROAD_EXE) -exit scripts/check_views.tcl || status=1; ) \
+	exit $$status
 
 .PHONY: check-floorplan
 check-floorplan: place
