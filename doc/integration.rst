@@ -84,6 +84,61 @@ fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.
 ``net_in`` and ``net_out`` face the network MAC across the notch's edges, and the chip needs no routing
 around the block for them.
 
+Outline in the views
+~~~~~~~~~~~~~~~~~~~~
+
+The routed DEF gives the die as a polygon of six corners, in microns from the block's origin:
+
+    (0, 0), (0, 320.22), (288.198, 320.22), (288.198, 176.04), (480.33, 176.04), (480.33, 0)
+
+LEF gives a macro's footprint as its ``SIZE`` rectangle, unless the technology defines an overlap layer
+on which the macro can draw a polygon. The kit's technology LEF has that layer's definition commented
+out, so the abstract cannot state the L as a footprint, and its ``SIZE`` is the bounding box, 480.33 by
+320.22 um. An ``OVERLAP`` statement against the kit's technology LEF names an undefined layer, and
+OpenROAD then drops every obstruction of the macro (warning ODB-0176), so the abstract has none.
+
+The obstructions can follow the L. On every layer that the block draws on, M1 to M9 and the base
+layers, they cover the two rectangles (0, 0) to (480.33, 176.04) and (0, 176.04) to (288.198, 320.22),
+and nothing in the notch. The pad layer carries nothing of the block and stays free, so the chip's grid
+can reach the M9 supply pins from above. The views step stops if any instance, pin or wire of the
+routed database reaches into the notch.
+
+================================  ============================  ============================
+Property                          LEF abstract                  Chip takes it from
+================================  ============================  ============================
+footprint for placement and       bounding box (``SIZE``)       the DEF polygon above
+overlap checks
+routing obstructions              the L, M1 to M9 and base      the LEF
+                                  layers
+notch                             free on every layer           the LEF
+supply pins                       M9, pad layer free above      the LEF
+================================  ============================  ============================
+
+The chip must apply this keep-out:
+
+* Nothing of the chip lies inside the L, and the block's footprint in placement and overlap checks is
+  the polygon, not ``SIZE``. A tool that takes the footprint from the LEF sees the network MAC in the
+  notch as an overlap with the block.
+* Every shape in the notch stands at least 0.1 um from both of its edges, on every layer.
+
+The block's own shapes stand back from the notch's edges as the table gives (GDS of route-4). The
+widest spacing that the technology LEF asks below M8 is 0.072 um, between wide and narrow metal on M4 to
+M7. On M8 and M9 the wide-metal spacing of 0.5 and 1.0 um applies only to shapes that run side by side
+over 1.8 um or more, and the block's M9 reaches the notch only with strap ends at most 1.6 um wide. With
+0.1 um of keep-out every pair of shapes across an edge is at least 0.131 um apart.
+
+=============================  ======================
+Layers                         Nearest to the notch
+=============================  ======================
+M2, M3                         0.031 um
+V2                             0.036 um
+M9 (strap ends)                0.040 um
+M4 to M7, V3 to V6             0.085 um
+signal pins (M4, M5, M7)       0.100 um
+cells, wells and implants      0.518 um
+M1, M8, V1, V7, V8             0.520 um
+=============================  ======================
+
 Power
 -----
 
@@ -123,47 +178,107 @@ Views
 ``make views`` writes the hand-off views of the routed block to ``build/flow/views``. Every file comes
 from the routed database of the same run as the GDS, so a new route brings new views, and the step runs
 again only when that database, the netlist, the GDS, the constraints or the view script change.
+``make check-views`` then holds the views to the netlist, the pin plan and the routed block's own timing.
 
-=============================  ==================================================================
-File                           Contents
-=============================  ==================================================================
-``goldeneye_pwe.gds``          the routed layout with the kit's cells merged and empty SRAMs
-``goldeneye_pwe.lef``          abstract: outline, signal pins on M4, M5 and M7, VDD and VSS on M9
-``goldeneye_pwe_slow.lib``     timing model at SS, 0.63 V, 100 C
-``goldeneye_pwe_fast.lib``     timing model at FF, 0.77 V, 0 C
-``goldeneye_pwe_slow.spef``    parasitics of the routed wires
-``goldeneye_pwe_fast.spef``    the same parasitics
-``goldeneye_pwe.v``            the final netlist, scan chains stitched
-``constraints/``               ``func.sdc`` and ``shift.sdc`` with the files that they source
-=============================  ==================================================================
+==================================  ==============================================================
+File                                Contents
+==================================  ==============================================================
+``goldeneye_pwe.gds``               the routed layout that sign-off reads, with the kit's cells
+                                    merged and empty SRAMs
+``goldeneye_pwe.lef``               abstract: bounding box, obstructions over the L, signal pins on
+                                    M4, M5 and M7, VDD and VSS on M9
+``goldeneye_pwe_slow.lib``          timing model at SS, 0.63 V, 100 C
+``goldeneye_pwe_typical.lib``       timing model at TT, 0.70 V, 25 C
+``goldeneye_pwe_fast.lib``          timing model at FF, 0.77 V, 0 C
+``goldeneye_pwe_<corner>.spef``     parasitics of the routed wires, one file for each model
+``goldeneye_pwe.v``                 the final netlist, scan chains stitched
+``constraints/``                    ``func.sdc`` and ``shift.sdc``, the files that they source, and
+                                    ``mean_arrival.tcl``
+==================================  ==============================================================
 
 Each timing model is written in a session that has read only the libraries of its own corner, because
-with both corners loaded the fast model can take the slow corner's clock-to-output delays. The models follow
-the functional constraints behind the clock tree: clocks are propagated and the port budgets are taken
-from the mean clock arrival, as in sign-off. The input drivers are left out of these constraints
+with several corners loaded the fast model can take the slow corner's clock-to-output delays. The models
+follow the functional constraints behind the clock tree: clocks are propagated and the port budgets are
+taken from the mean clock arrival, as in sign-off. The input drivers are left out of these constraints
 (``::timing_views`` is set), so that the chip's own driver of the clock port is the only one in the
-arcs. An arc therefore starts at the block's clock pin, with the tree inside it, and is given against the
-slew at the pin and the load on the output.
+arcs. An arc therefore starts at the block's clock pin, with the tree inside it, and is given against
+the slew at the pin and the load on the output.
 
-The kit has one set of extraction rules with a single model, so the two SPEF files are one extraction
-written twice. Both hold the same capacitance and total resistance as the flow's final report, and
-only the numbering of nodes and the split of a few wires differ. The corners differ in the cell
-libraries alone.
+The setup and hold values of the inputs carry the block's on-chip variation (5% on cells and wires, 10%
+on the SRAMs). The clock-to-output delays do not, and take the chip's derate on the block's cell like
+any other cell delay. The chip must therefore time the models with ``set_timing_derate -early 0.95
+-late 1.05``, as the block's constraints do, and must not derate the block's checks again
+(``-cell_check``).
 
-The abstract blocks every layer that the block uses, M1 to M9 and the pad layer, over the whole
-bounding box. The kit's technology has no overlap layer, so a LEF cannot draw the L, and the notch is
-blocked with the rest.
+``make check-views`` compares each model with the routed block timed alone on its extracted wires, in
+the flow's timer, under the same clocks, derates, output load and a 30-ps input slew. It takes every data port of the
+functional mode, that is every port but the clocks, the resets, ``scan_en`` and ``test_mode``, and gives
+the worst difference in each bus or single port: setup and hold slack at inputs, late and early arrival
+at outputs. A difference over 5 ps, below the 8 ps of hold uncertainty, or an arc that only one side
+has, fails the check. On route-4 (run views-check) the largest differences were these.
+
+======  ===============================  ==========  ==============
+Corner  Input setup                      Input hold  Output arrival
+======  ===============================  ==========  ==============
+SS      0 to 2.93 ps more in the model   0.31 ps     0.89 ps
+TT      0 to 2.93 ps more in the model   0.43 ps     0.55 ps
+FF      0 to 2.94 ps more in the model   0.45 ps     0.38 ps
+======  ===============================  ==========  ==============
+
+The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
+more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by
+as much at input hold, and by up to 10.3 ps at input setup, while the outputs agree within 0.83 ps
+(run views-check).
+
+The kit has one set of extraction rules with a single model, so the three SPEF files are one extraction
+written three times. Each holds the 274.4 pF of the flow's own SPEF over the same 120,635 nets
+(route-4), and only the numbering of nodes and the split of a few wires differ. The corners differ in
+the cell libraries alone.
+
+The constraints of the views are copies of ``constraints/`` in which the sign-off installation's
+helper, which finds the register nearest the mean clock arrival for the port budgets, is replaced by
+``mean_arrival.tcl``. That file names the register that the SS session found for each clock, so the
+copies read on their own, and on this netlist only. ``make check-views`` reads both modes with them on
+the routed block.
+
+Estimates
+~~~~~~~~~
+
+The kit ships one typical view of each SRAM. The SS and FF sessions read copies of it under their own
+library names, derated by 10%, so every figure of the SS and FF models that passes through an SRAM is
+an estimate. The port arcs pass through none, because every port goes straight to or from a register.
+They depend on the SRAMs only through the typical input capacitance of the SRAM clock pins on the
+tree. The ``minimum_period`` of the clock pin covers every internal path, SRAM paths among them, and is
+an estimate (700.3 ps at SS, 410.5 ps at FF, route-4). At SS it is set by a register-to-register path
+of the header checksum with 10.9 ps of slack, and the worst path through an SRAM has 49.6 ps. The TT
+model reads the kit's typical SRAM views as they are, still derated by 10% as the constraints derate
+them at every corner.
+
+Known limits
+~~~~~~~~~~~~
+
+=========  ==========================================================================================
+View       Limits
+=========  ==========================================================================================
+GDS        The SRAMs are empty cells, since the kit's memories have no layout. The die-area layer
+           (235/0) holds the bounding box, so it covers the notch.
+LEF        The footprint is the bounding box (see Outline in the views). Antenna values are not given.
+           Every layer from M1 to M9 is blocked over the whole L, so the chip routes nothing across
+           the block below the pad layer.
+Liberty    Functional mode only: ``scan_en`` and ``test_mode`` have no arcs, and the ``shift`` mode
+           has no model. Exceptions with ``-to`` or ``-through`` are left out, so the bounds between
+           ``clk`` and ``pclk`` act inside the block only. No power figures. Input setup is up to
+           2.9 ps optimistic against the routed block in the flow's timer.
+SPEF       One extraction model for every corner.
+Netlist    Logic cells only, without filler, tap and decap cells.
+SDC        The reference registers of the port budgets are named, so the constraints fit this netlist
+           only.
+=========  ==========================================================================================
 
 The following was not checked:
 
 * the models against flat timing of the block in a chip, since no chip exists yet
-* paths under exceptions with ``-to`` or ``-through``, which the models leave out (the bounds between
-  ``clk`` and ``pclk`` act inside the block only)
-* the ``shift`` mode, which has no timing model
 * antenna values, which the abstract does not carry
-* a connection of the chip's grid to the M9 supply pins through the blocked pad layer
-* placement of the network MAC in the notch, which needs the notch taken out of the abstract's
-  obstructions
-
-The SDC files source the sign-off installation's helper for ``at_mean_arrival`` from its installed
-path, and that file is not among the views.
+* whether a chip's power router reaches the M9 supply pins under the abstract's M9 obstruction, with
+  the pad layer above left free
+* a chip floorplan with the network MAC in the notch, and the overlap checks of its tools

@@ -36,3 +36,4 @@ route-3,detailed route,0.011,0.0,,951,0,85070,routing.rst
 route-4,detailed route with hold repair on extracted wires,0.011,0.0,0.005,1085,0,84804,routing.rst
 signoff-1,whole sign-off of route-4 (both modes),0.0105,0.0,0.0047,,6426,,signoff.rst
 signoff-gs,gate-level simulation of route-4 (testbench mended),,,,,,,signoff.rst
+views-1,hand-off views of route-4 and their check (SS TT FF),,,,,,,views-check.rst
