@@ -91,7 +91,8 @@
       "+test=reset_traffic",
       "+test=reset_apb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=release"
     ],
     "timescale": "1ps/1ps"
   },

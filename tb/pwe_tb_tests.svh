@@ -1266,6 +1266,60 @@ class pwe_tests;
     check_reorder_counters();
   endtask
 
+  // One pseudowire releases a run of buffered frames while a second buffers frames behind a gap and a
+  // third sends swapped pairs, so each of the third's first frames is released as soon as it is written.
+  task release_round(input int run_frames, input int run_length, input int written_lengths[$],
+                     input int pair_length, input bit stale_first = 0);
+    logic [15:0] run = model.rx_contexts[1].expected;
+    logic [15:0] written = model.rx_contexts[2].expected;
+    logic [15:0] pair = model.rx_contexts[3].expected;
+    for (int k = 1; k <= run_frames; k++)
+      send_pw(1, run + 16'(k), run_length);
+    send_pw(1, run, 60);
+    foreach (written_lengths[i]) begin
+      send_pw(2, written + 16'(i + 1), written_lengths[i]);
+      if (stale_first)
+        send_pw(3, pair - 16'd5, 20);
+      send_pw(3, pair + 16'(2 * i + 1), pair_length);
+      send_pw(3, pair + 16'(2 * i), 20);
+    end
+    send_pw(2, written, 60);
+  endtask
+
+  // releases right behind buffer, link and slot-pointer writes
+  task test_release();
+    setup_network(0, 4);
+    set_ready(100);
+
+    phase("a run released while frames of 17 words and of 3 or 4 words are buffered and swapped pairs arrive");
+    for (int round = 0; round < 16; round++) begin
+      int lengths[$];
+      for (int i = 0; i < 6; i++)
+        lengths.push_back(i % 2 == 0 ? 520 : 96 + round % 3);
+      release_round(8 + round % 5, 64, lengths, 40);
+      wait_quiet();
+    end
+
+    phase("the same with a stale frame ahead of each pair, so that each pair's decisions wait for a last beat");
+    for (int round = 0; round < 8; round++) begin
+      int lengths[$];
+      for (int i = 0; i < 6; i++)
+        lengths.push_back(i % 2 == 0 ? 520 : 96 + round % 3);
+      release_round(8 + round % 5, 64, lengths, 40, 1);
+      wait_quiet();
+    end
+
+    phase("short frames take the chunks of a released run again");
+    for (int round = 0; round < 8; round++) begin
+      int lengths[$];
+      for (int i = 0; i < 10; i++)
+        lengths.push_back(60);
+      release_round(12, 60, lengths, 20);
+      wait_quiet();
+    end
+    check_reorder_counters();
+  endtask
+
   // stations behind access circuits and pseudowires, learned before traffic starts
   function logic [47:0] access_station(input int ac);
     return 48'h0a00_0000_0100 | 48'(ac);
@@ -1900,6 +1954,7 @@ class pwe_tests;
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
       "random": test_random();
+      "release": test_release();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
