@@ -7,7 +7,7 @@ include tests/gate.mk
 SIGNOFF_CONFIG := signoff/goldeneye_pwe.toml
 LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/*.sv
 
-.PHONY: all lint bench model unit early check-slvt check-grid ci signoff
+.PHONY: all lint bench model unit formal early check-slvt check-grid ci signoff
 
 all: final views check-floorplan
 
@@ -27,6 +27,11 @@ model:
 # latency benches of the reorder buffer and the MAC lookup on the RTL
 unit:
 	$(MAKE) -C tests/unit latency
+
+# a link read at the reader's spacing never takes a queued copy; the second task must fail
+formal:
+	mkdir -p build/formal
+	cd tests/formal && sby -f --prefix $(CURDIR)/build/formal/chunk_links_bypass chunk_links_bypass.sby
 
 check-slvt: final
 	tclsh scripts/check_slvt.tcl $(PLACED_DEF)
