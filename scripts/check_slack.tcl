@@ -1,10 +1,12 @@
 # A negative slack passes only while signoff/pending lists it under the check's key (placed_setup,
 # routed_setup or routed_hold) with its figure in ns, and only while the layout does no worse than that.
+# The routed keys read the SPEF of flow/extraction.tcl (CHECK_SPEF) and take the output delays as sign-off
+# times them (flow/output_delays.tcl); CHECK_TIMER, where given, holds the timer's own settings.
 set key $::env(CHECK_KEY)
 switch $key {
   placed_setup {set path max; set stage "after placement, slow corner"}
-  routed_setup {set path max; set stage "after routing, slow corner, extracted"}
-  routed_hold {set path min; set stage "after routing, fast corner, extracted"}
+  routed_setup {set path max; set stage "after routing, slow corner, sign-off's extraction"}
+  routed_hold {set path min; set stage "after routing, fast corner, sign-off's extraction"}
   default {
     puts "FAIL slack: unknown key $key"
     exit 1
@@ -25,15 +27,23 @@ if {[catch {
     read_liberty $lib
   }
   read_def $::env(CHECK_DEF)
-  if {[string match routed_* $key]} {
-    set ::clock_tree_built 1
+  if {[info exists ::env(CHECK_TIMER)] && $::env(CHECK_TIMER) ne ""} {
+    source $::env(CHECK_TIMER)
   }
-  read_sdc $::env(CHECK_SDC)
-  source $::env(CHECK_RC)
+
+  # parasitics go in ahead of the constraints, whose port budgets count from the tree
   if {[string match routed_* $key]} {
+    if {![info exists ::env(CHECK_SPEF)] || ![file readable $::env(CHECK_SPEF)]} {
+      error "the routed check needs the SPEF of flow/extraction.tcl in CHECK_SPEF"
+    }
+    read_spef $::env(CHECK_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(CHECK_RCX)
+    source [file join [file dirname [info script]] .. flow output_delays.tcl]
   } else {
+    read_sdc $::env(CHECK_SDC)
+    source $::env(CHECK_RC)
     estimate_parasitics -placement
   }
   set slack [expr {[sta::worst_slack_cmd $path] * 1e9}]
