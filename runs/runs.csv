@@ -36,3 +36,4 @@ route-3,detailed route,0.011,0.0,,951,0,85070,routing.rst
 route-4,detailed route with hold repair on extracted wires,0.011,0.0,0.005,1085,0,84804,routing.rst
 signoff-1,whole sign-off of route-4 (both modes),0.0105,0.0,0.0047,,6426,,signoff.rst
 signoff-gs,gate-level simulation of route-4 (testbench mended),,,,,,,signoff.rst
+correlation-1,routed check of route-4 on sign-off's extraction (router),0.0088,,0.0047,,,,correlation.rst
