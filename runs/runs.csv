@@ -37,3 +37,4 @@ route-4,detailed route with hold repair on extracted wires,0.011,0.0,0.005,1085,
 signoff-1,whole sign-off of route-4 (both modes),0.0105,0.0,0.0047,,6426,,signoff.rst
 signoff-gs,gate-level simulation of route-4 (testbench mended),,,,,,,signoff.rst
 views-1,hand-off views of route-4 and their check (SS TT FF),,,,,,,views-check.rst
+correlation-1,routed check of route-4 on sign-off's extraction (router),0.0088,,0.0047,,,,correlation.rst
