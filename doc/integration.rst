@@ -79,8 +79,8 @@ Port group                                     Pins  Edge and span              
 
 A stream port has 291 pins plus its ``tuser`` (2, 20, 26 or 42), the APB port has 84, and the clocks,
 resets and test ports 38.
-Pins stand 1 um clear of the M9 straps near them, and the pin script stops if a stretch of edge has
-fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
+Pins stand 0.4 um clear of the M9 straps that cross their edge and 1 um clear of the M8 straps, and the
+pin script stops if a stretch of edge has fewer than twice as many free tracks as pins. Pins on the notch's edges stand 0.1 um back from it.
 ``net_in`` and ``net_out`` face the network MAC across the notch's edges, and the chip needs no routing
 around the block for them.
 
@@ -142,8 +142,9 @@ M1, M8, V1, V7, V8             0.520 um
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide in pairs, placed over every
-channel and each macro column and at most 40 um apart elsewhere. The chip grid connects to them from
+The block's supply pins are its VDD and VSS straps on M9, 0.544 um wide in pairs, placed over every
+channel and each macro column, inside each end of the wide spans of rows, and at most 16 um apart over
+the rows. The chip grid connects to them from
 above. Signals use M1 to M7 only. Inside the block M8 meshes the M9 straps over the macros, and via
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 

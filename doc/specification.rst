@@ -625,14 +625,21 @@ M9 crosses the followpins (M1 and M2) and the macros' M4 supply stripes, so both
 via stacks. Over the macros M8 meshes the M9 straps. It stays off the rows, where a horizontal strap of
 one net would cut the stacks from every rail of the other net beneath it.
 
-A VDD and VSS pair of M9 straps, each 1.6 um wide, is placed by script over each channel and every macro
-column, and elsewhere at a pitch of at most 40 um. The M9 straps are the block's supply pins. The M1 and
-M2 rails together have about 28 ohm/um. A rail fed from straps 40 um apart has its worst point 20 um from
-each, and its drop there is *j* x 28 x 40\ :sup:`2` / 8 for a current *j* per um of row. The
-specification allows 3% on each rail, 18.9 mV at 0.63 V, which the rails alone would reach only at *j* =
-3.4 uA/um. Over the 438,000 um of rows in the L that is about 1.5 A, roughly 1 W spread evenly. The drop
-scales with the current, so the rails keep a few millivolts at a fraction of that power, and the rest of
-the budget is left to the straps and the vias. The static IR run at each full pass gives the figure.
+The M9 straps come in VDD and VSS pairs. Each member is 0.544 um wide, and the two stand 0.576 um apart.
+A via stack from a rail to M9 leaves an M7 pad as wide as the strap above it, and the kit allows M7 no
+wider than 0.64 um, so the straps are narrow and the pairs close. The script places a pair over every
+macro column and in the middle of every channel between two macros. A span of rows wider than 32 um gets
+a pair just inside each end, with both members over the rows, since a rail that ends at a macro is fed
+from one side only. Between these, pairs stand at most 16 um apart wherever both members lie over rows.
+No member crosses the end of a macro's M8 mesh, where its via would be cut. The M9 straps are the block's
+supply pins.
+
+The M1 and M2 rails together have about 28 ohm/um. A rail between two straps *L* apart has its worst
+point halfway, and its drop there is *j* x 28 x *L*\ :sup:`2` / 8 for a current *j* per um of row. A
+rail that ends at a macro drops as much over *L*/2 to its end as a rail fed from both sides over *L*.
+With pairs 16 um apart and a pair beside every row end, no cell is more than 8 um of rail from a strap
+of each net. The specification allows 3% on each rail, 18.9 mV at 0.63 V, and the block aims at 2.7% so
+that later routing changes keep it under 3%.
 
 The memory release gives the static IR figure of each macro, 3 mW for a 256x128 or 2048x39 and 1.5 mW
 for the others. The 27 large macros draw 81 mW and the 15 others 22.5 mW, 103.5 mW in all.

@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# pins keep a micron clear of the supply straps that cross their edge, whose via stacks reach down to the pin
-# layers
+# pins keep clear of the supply straps that cross their edge, whose via stacks reach down to the pin layers:
+# a micron from the 1.6-um M8 straps, and 0.4 um from the narrow M9 members, which stand every few microns
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -93,7 +93,7 @@ proc spread_layer {names edge layer from to packed} {
     if {$near && $edge in {west notch_x}} {
       lappend keep_clear [list [expr {$y0 - 1.0}] [expr {$y1 + 1.0}]]
     } elseif {$near} {
-      lappend keep_clear [list [expr {$x0 - 1.0}] [expr {$x1 + 1.0}]]
+      lappend keep_clear [list [expr {$x0 - 0.4}] [expr {$x1 + 0.4}]]
     }
   }
   if {$edge in {west notch_x}} {

@@ -1,0 +1,81 @@
+Power grid: M7 pad width and static IR drop
+===========================================
+
+The first whole sign-off run (signoff-1, layout route-4) failed the grid on two counts. The deck found
+6,426 markers of rule M7.W.2, and the static drop on VSS was 4.16% against the specification's 3%, where
+VDD read 2.92%.
+
+Cause of M7.W.2
+---------------
+
+Every via stack from an M2 rail, or from a macro's M4 supply pin, to an M9 strap leaves a pad on each
+layer it passes. The pad on M7 is as wide as the strap, and the straps were 1.6 um wide, where the kit
+allows M7 no wider than 0.64 um. M7 straps under the M9 straps would have joined the pads, but they give
+a signal layer to the grid, and the specification keeps power on M8 and M9.
+
+Cause of the VSS drop
+---------------------
+
+The pairs were placed with VSS first. Where a pair stood over a macro's edge, its VSS strap lay over the
+macro, where no rail runs, and its VDD strap over the first rows. This is what happened at the worst
+point, the decap's capture registers at x 239 um, y 181 um, between the receive-context column
+(x 219.3 to 236.1 um) and the notch:
+
+==========================  ==========================  ==========================
+Net                         Straps over these rows      Longest rail from a strap
+==========================  ==========================  ==========================
+VDD                         x 237.3, 259.7, 283.3 um    10.5 um (a span of 21 um)
+VSS                         x 256.5, 280.1 um           20.3 um (a dead end at the macro)
+==========================  ==========================  ==========================
+
+A rail fed from one end drops as much over 20 um as a rail fed from both ends over 40 um, so the rows
+next to the macro read 29.1 mV on VSS and 12 mV on VDD. The same held at other macro edges on a smaller
+scale. The drop map of signoff-1 (20-um bins) had its VSS peaks only on this column, and its VDD peaks
+at the rows between the transmit contexts and the slot macros (x 245 to 273 um, up to 20 mV), where the
+only pair stood 13 to 15 um from each end.
+
+Fix
+---
+
+Each M9 strap is now a member 0.544 um wide, and the two members of a pair stand 0.576 um apart, so no
+pad on M7 is wider than 0.544 um (a width that the M7 width table lists). The pairs are placed from the
+rows and the macros (``flow/pdn.tcl``):
+
+* a pair over every macro column and in the middle of every channel between two macros, as before;
+* a pair just inside each end of a span of rows wider than 32 um, with both members over the rows, so
+  that the rails of a wide span end within 1.4 um of a strap of each net;
+* between these, pairs at most 16 um apart wherever both members lie over rows;
+* no member crosses the end of a macro's M8 mesh. The first try placed members there, and the router
+  left 44 violations on the vias that this cut in half (V8 cut spacing and short, M8 step).
+
+A try with pairs 10 um apart and a pair at both ends of every span, channels included, raised the
+global-route overflow from 1,085 to 2,053 gcell edges, because the pairs at the channel sides stood in
+front of the macros' pins. The channels therefore keep one pair in the middle, and the pitch is 16 um.
+The layout has 46 pairs instead of 41, and the vertical tracks that the stacks take fell, since each
+pair is 1.66 um wide instead of 4.8: global route counts 2,006,268 tracks of M3 and 3,090,537 of M5,
+against 1,856,359 and 2,941,851 on route-4.
+
+The pins on the south edge keep 0.4 um from an M9 member instead of 1 um from a 1.6-um strap, and the
+pseudowire output still fits its stretch (x 246 to 289 um) with the four pairs that cross it.
+
+Results
+-------
+
+Run ir-5 is ``signoff run --only ir`` on the first layout with the new grid (2,275 s, 4 cores). The
+static drop is the sign-off command's, with ideal supplies on the M9 pin shapes:
+
+=====================  =====================  ========================================
+Rail                   signoff-1 (route-4)    ir-5
+=====================  =====================  ========================================
+VDD                    2.92%                  2.18%, 15.3 mV at a clock buffer at (355.0, 93.2)
+VSS                    4.16%, 29.1 mV         2.26%, 15.8 mV at the same clock buffer
+=====================  =====================  ========================================
+
+.. code-block:: text
+
+   pass drop/VDD: 2.1831 % (at most 3), 15.3 mV at clkbuf_leaf_22_clk (354.996, 93.15)
+   pass drop/VSS: 2.2637 % (at most 3), 15.8 mV at clkbuf_leaf_22_clk (354.996, 93.42)
+
+Both rails are under the 2.7% aimed at. The worst point is now a leaf clock buffer in the second
+buffer channel, not a row end, and the two rails read within 0.1 point of each other. The figures of
+the final layout are in the whole sign-off record. M7.W.2 is judged by the deck in the whole run.
