@@ -1,6 +1,6 @@
 # Once the tree stands, the chains are stitched again leaf by leaf. Neighbours that hang on different
 # leaves see the skew between them, and a direct QN to SI connection then misses hold and takes buffers.
-global block
+global block clock_target
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,8 +42,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set units [scan_units $block]
 set order [scan_split [by_leaf [dict get $units clk]] [by_leaf [dict get $units pclk]] $chains]
 
-# Each chain is turned round the unit nearest its scan ports, so that the last flop sits near scan_out
-# and the first near scan_in. The one long step this costs lies inside the chain, in the shift path alone.
+# Each chain is turned round a unit near its scan ports, so that the last flop sits near scan_out and the
+# first near scan_in. The one long step this costs lies inside the chain, in the shift path alone. The last
+# flop of a clk chain is a port register, so it is taken among those clocked within 8 ps of the mean
+# register, and the nearest of all only where none is.
 set turned {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set box [[$block findBTerm scan_out\[$chain\]] getBBox]
@@ -51,8 +53,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set best 1e30
   set chain_units [lindex $order $chain]
   for {set index 0} {$index < [llength $chain_units]} {incr index} {
-    lassign [[lindex $chain_units $index 0] getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set last [lindex $chain_units $index end]
+    lassign [$last getLocation] x y
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    if {$chain < $chains - 1} {
+      set off [expr {abs([arrival [$last findITerm CLK]] - $::clock_target)}]
+      set distance [expr {$off <= 8.0 ? $distance : $distance + 1e6 + 10.0 * $off}]
+    }
     if {$distance < $best} {
       set best $distance
       set nearest $index
