@@ -55,5 +55,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SDC_FILE is gone after the floorplan, so the repair behind the tree reads the constraints under this name
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
