@@ -84,11 +84,11 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
-	  flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS),\
+	  flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS) $(TIMER_TCL),\
 	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts
-	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk,\
+	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/global_route.tcl,\
 	  $(ORFS) do-grt)
 
 ROUTED_DEF := $(FLOW_RESULTS)/6_final.def
@@ -98,7 +98,8 @@ ROUTED_PICTURE := $(FLOW_REPORTS)/6_final.png
 
 .PHONY: route final
 route: global-route
-	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route_repair.tcl,\
+	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route_repair.tcl flow/extraction.tcl \
+	  flow/output_delays.tcl $(FLOW_CONSTRAINTS),\
 	  $(ORFS) POST_DETAIL_ROUTE_TCL=$(abspath flow/route_repair.tcl) do-route)
 
 # The kit's memories have no layout, so they stay empty cells in the GDS and sign-off takes them as black
@@ -168,21 +169,30 @@ KIT_FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPL
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
 SLACK_CHECK = CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_SDC=constraints/func.sdc \
   CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  CHECK_PENDING=signoff/pending
+  CHECK_PENDING=signoff/pending CHECK_TIMER=$(TIMER_TCL)
 
 .PHONY: check-slack check-routed-slack check-route
 check-slack: place
 	$(SLACK_CHECK) CHECK_KEY=placed_setup CHECK_DEF=$(PLACED_DEF) CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
 
-# clock arrival, port-register skew and macro advance of the routed clock tree at both corners, with the
-# flow's extraction (the kit has one set of RC rules, so both corners read the same parasitics)
+# the routed wires extracted as sign-off extracts them, in openroad
+ROUTED_SPEF := $(FLOW_RESULTS)/6_final_rcx.spef
+.PHONY: extract
+extract: final
+	$(call stage,extract,$(ROUTED_DEF) flow/extraction.tcl,\
+	  EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" EXTRACT_SPEF=$(ROUTED_SPEF) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules openroad -no_init -threads $(FLOW_THREADS) \
+	  -exit flow/extraction.tcl)
+
+# clock arrival, port-register skew and macro advance of the routed clock tree at both corners, on that
+# extraction (the kit has one set of RC rules, so both corners read the same parasitics)
 CLOCK_DEF ?= $(ROUTED_DEF)
-CLOCK_SLOW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-CLOCK_FAST_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_SLOW_SPEF ?= $(ROUTED_SPEF)
+CLOCK_FAST_SPEF ?= $(ROUTED_SPEF)
 CLOCK_REPORT ?= $(FLOW_REPORTS)/check_clocks.txt
 .PHONY: check-clocks
-check-clocks: final
+check-clocks: extract
 	CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(KIT_LEFS) $(MEMORY_LEFS)" CHECK_SDC=constraints/func.sdc \
 	  CHECK_SLOW_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
 	  CHECK_FAST_LIBS="$(subst _SS_nldm_,_FF_nldm_,$(KIT_SLOW_LIBS)) $(MEMORY_LIBS_FF)" \
@@ -190,11 +200,11 @@ check-clocks: final
 	  CHECK_FAST_SPEF=$(CLOCK_FAST_SPEF) CHECK_REPORT=$(CLOCK_REPORT) CHECK_PENDING=signoff/pending \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_clocks.tcl
 
-check-routed-slack: final
-	$(SLACK_CHECK) CHECK_KEY=routed_setup CHECK_DEF=$(ROUTED_DEF) CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
-	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
-	$(SLACK_CHECK) CHECK_KEY=routed_hold CHECK_DEF=$(ROUTED_DEF) CHECK_LIBS="$(KIT_FAST_LIBS) $(MEMORY_LIBS_FF)" \
-	  $(OPENROAD_EXE) -exit scripts/check_slack.tcl
+check-routed-slack: extract
+	$(SLACK_CHECK) CHECK_KEY=routed_setup CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) \
+	  CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" $(OPENROAD_EXE) -exit scripts/check_slack.tcl
+	$(SLACK_CHECK) CHECK_KEY=routed_hold CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) \
+	  CHECK_LIBS="$(KIT_FAST_LIBS) $(MEMORY_LIBS_FF)" $(OPENROAD_EXE) -exit scripts/check_slack.tcl
 
 # violations that the router left, held to signoff/pending
 check-route: route

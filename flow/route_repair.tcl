@@ -1,10 +1,23 @@
 # Hold is repaired once more on the extracted wires of the route. Placement and global route only estimate
 # them, and at the fast corner the first routes read up to 17 ps of hold missed at scan inputs between leaves.
+# The wires are extracted as sign-off extracts them, in a session of their own, and the constraints are read
+# again on them, so that the repair works from sign-off's numbers.
+if {[info exists ::env(TIMER_TCL)]} {
+  source $::env(TIMER_TCL)
+}
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set extraction [file join [file dirname [info script]] extraction.tcl]
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_2_route_repair.def
+set ::env(EXTRACT_SPEF) $spef
+set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+
+write_def $::env(EXTRACT_DEF)
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $extraction >@ stdout 2>@ stderr
 read_spef $spef
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] output_delays.tcl]
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
@@ -13,8 +26,8 @@ check_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+write_def $::env(EXTRACT_DEF)
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $extraction >@ stdout 2>@ stderr
 read_spef $spef
 report_worst_slack -min
 report_worst_slack -max
