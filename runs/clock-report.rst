@@ -142,3 +142,56 @@ Not checked
 
 The advance at FF has no bar of its own, since fast-corner hold judges what it leaves at the macro
 inputs. The ``shift`` mode is not measured.
+
+Port registers and macros at the mean (route-5)
+-----------------------------------------------
+
+On route-4 the port registers of ``clk`` spread 55.7 ps at SS on the flow's old extraction, and 67.8 ps
+on sign-off's extraction, which the correlation record adopted. The tree builder balances leaves, not
+registers by their role: the access-side skid registers sat at the early end (354 ps at SS), the
+pseudowire output's skid at the late end (396 ps), and the two MAC-table flops that end scan chains 15
+and 16 were the latest of all (408 and 410 ps). Those two failed sign-off's port skew (47.4 ps after the
+mean, bar 35.6 ps), since the stitching after the tree took each chain's last flop by its distance to
+``scan_out`` alone. The macro taps of the MAC table hung on a tree net 60 to 130 um away, whose long wire
+made those macros up to 17.7 ps late.
+
+The tree script (``flow/cts_repair.tcl``) now does three things before the timing repair:
+
+* each ``clk`` port register whose estimated arrival is more than 8 ps off the mean register moves to a
+  leaf within 40 um whose registers are clocked nearer the mean;
+* each ``clk`` chain ends on a flop within 8 ps of the mean, the one nearest its ``scan_out`` among them;
+* each macro takes the nearest tree point whose arrival lies within 12 ps of its target (the mean less
+  50 ps, less the measured delay to the macro), and where that point is over 20 um away, a BUFx12f
+  beside the point drives the wire to the macro's own buffer, so the long wire hangs on neither. Three
+  rounds measure and choose again. 34 of the 42 macros took a drive buffer.
+
+Both runs below read sign-off's extraction (``flow/extraction.tcl``), at SS and FF:
+
+==========================================  ============================  ============================
+figure                                      route-4                       route-5
+==========================================  ============================  ============================
+``clk`` port-register skew (bar 35.6 ps)    67.8 / 62.3 ps                23.6 / 16.7 ps
+``clk`` port registers, least to most (SS)  see above                     384.2 to 407.7 ps, mean 395.3
+``clk`` all registers, skew                 71.7 ps (SS)                  48.9 / 44.2 ps
+macro advance, least / median / most (SS)   least -28.0 ps                8.1 / 41.4 / 83.9 ps
+hold buffers in the routed block            7,150                         6,256
+==========================================  ============================  ============================
+
+.. code-block:: text
+
+   FAIL port-skew-clk-slow: skew 23.6 ps over 2819 port registers (384.2 to 407.7 ps), bar 35.6 ps, so the
+     port-skew-clk-slow row of signoff/pending must go
+   FAIL port-skew-clk-fast: skew 16.7 ps over 2819 port registers (239.3 to 255.9 ps), bar 35.6 ps, so the
+     port-skew-clk-fast row of signoff/pending must go
+   pass macro-advance: listed in signoff/pending: slow corner, 42 of 42 macros: least 8.1 ps
+     (u_encap.g_tx_context[2].u_sram.u_macro), median 41.4 ps, most 83.9 ps
+     (u_reorder.u_buffer.g_bank[4].u_sram_lo.u_macro), bar 20 to 80 ps
+
+The two rows went from ``signoff/pending`` with this run. The macro advance is still outside its window
+on three macros at the low end and one at the high end. The taps are chosen on the placement estimate of
+the tree, and a macro's routed arrival strays from that estimate by up to about 40 ps, most where a drive
+buffer feeds it over a long wire. Each attempt so far has missed the window: taps by arrival and distance
+alone (route-4, -17.7 to 47.6 ps), a drive buffer with wire priced at 0.1 ps/um (21.1 to 89.4 ps) and at
+0.25 ps/um (10.5 to 75.0 ps), both read on the flow's old extraction, and the nearest point within 12 ps
+(route-5, 8.1 to 83.9 ps). The row stays listed with route-5's figures.
+The ``shift`` mode is not measured.

@@ -38,3 +38,5 @@ signoff-1,whole sign-off of route-4 (both modes),0.0105,0.0,0.0047,,6426,,signof
 signoff-gs,gate-level simulation of route-4 (testbench mended),,,,,,,signoff.rst
 views-1,hand-off views of route-4 and their check (SS TT FF),,,,,,,views-check.rst
 correlation-1,routed check of route-4 on sign-off's extraction (router),0.0088,,0.0047,,,,correlation.rst
+ir-5,static IR drop of the first layout with the narrow M9 pairs (sign-off's ir alone),,,,,,,power-grid.rst
+route-5,detailed route: narrow M9 pairs; port registers and chain ends at the mean; M6 reserve a tenth; hold repair on sign-off's extraction,0.012,0.0,0.005,47,0,84737,clock-report.rst

@@ -1,0 +1,68 @@
+Hold buffers
+============
+
+Route-4 held 7,150 hold buffers (BUFx2 4,429, BUFx4 1,947, HB2xp67 485, HB1xp67 289): 5,404 from the
+repair behind the tree, 1,518 from global route and 228 after routing. With 115,970 cells after routing
+against 93,638 at synthesis, they are a third of what layout added. This record classes them on
+route-4, from an openroad session on its DEF and the flow's SPEF at FF, with the functional constraints
+and ``scan_en`` free as in the flow. Each buffer is charged to the endpoint with the least slack on the
+path it sits on, and "still needed" is the delay that endpoint would miss without its class's buffers,
+counted at 15.8 ps a buffer. These figures are not sign-off's.
+
+Classes on route-4
+------------------
+
+================================================  =========  =======  ============  =====================
+class                                             endpoints  buffers  still needed  skew, launch to capture
+================================================  =========  =======  ============  =====================
+input ports (``net_in``, ``acc_in``, ``tm_in``,    1,978      2,464    1,004         21.8 to 55 ps
+``tready``)
+macro inputs                                      1,646      3,168    985           -42 to 34 ps
+scan inputs (SI)                                  456        608      165           25.6 ps (median)
+register to register                              876        846      45            22 to 59 ps
+output ports                                      4          4        0
+on no worst path                                  -          60       -
+================================================  =========  =======  ============  =====================
+
+Without any hold buffer the layout would miss hold on 1,615 endpoints (worst 42.5 ps), so about 2,200
+buffers are needed and the rest pad paths that meet narrowly.
+
+Causes and what removes them
+----------------------------
+
+* Input ports. An input's launch is the reference register's clock at its early derate, with a minimum
+  input delay of 0, against a capture clock at its late derate: the 5% on-chip variation alone gives
+  ``acc_in`` 21.8 ps. The ``net_in`` registers were 13 ps late and the pseudowire output's skid 31 ps
+  late against the mean. Bringing the port registers to the mean (route-5) takes the second part. A
+  minimum input delay of 20 ps, a registered neighbour's clock-to-output, would take most of the first,
+  but it is a change of the port budgets that the specification does not make, and it is not made.
+* Macro inputs. 2,071 of these buffers sit on five macros whose taps came out late: the lower macros of
+  banks 0 and 1 (1.5 ps behind at FF) and the second slot-pointer macro, against 55 ps of macro hold.
+  Aiming each tap at its target at both corners removes them. Route-5's taps narrow the late end but
+  three macros still take less than 20 ps of advance (clock record).
+* Scan inputs. Neighbours in a chain hang on different leaves (2,029 leaf changes after restitching).
+  Stepping each chain from a later leaf to an earlier one would leave about 24 buffers.
+* All classes. The repair behind the tree works on placement estimates and added 5,404 buffers for
+  1,636 failing endpoints, and global route padded 1,518 for 16. Repairing only setup behind the tree
+  and hold once on global-route parasitics would leave about the 2,200 needed. That is area recovery,
+  and it is not made here.
+
+Route-5
+-------
+
+Route-5 changed the tree (port registers and chain ends at the mean, macro taps with drive buffers)
+and repairs hold after routing on sign-off's extraction:
+
+============================  ========  ========
+figure                        route-4   route-5
+============================  ========  ========
+hold buffers                  7,150     6,256
+behind the tree               5,404     4,437
+at global route               1,518     1,065
+after routing                 228       743
+cells after routing           115,970   115,145
+============================  ========  ========
+
+The repair after routing now adds more, since it reads sign-off's extraction and times the outputs as
+sign-off does (correlation record). The classes that a
+constraint or the tree removes at their cause, by the items above, are left for the area recovery.
