@@ -206,6 +206,13 @@ check-routed-slack: extract
 	$(SLACK_CHECK) CHECK_KEY=routed_hold CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) \
 	  CHECK_LIBS="$(KIT_FAST_LIBS) $(MEMORY_LIBS_FF)" $(OPENROAD_EXE) -exit scripts/check_slack.tcl
 
+# worst read paths of the reorder buffer at SS, for the rebanking record
+.PHONY: read-path
+read-path: extract
+	$(SLACK_CHECK) CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) CHECK_LIBS="$(KIT_SLOW_LIBS) $(MEMORY_LIBS_SS)" \
+	  openroad -no_init -exit scripts/report_read_path.tcl > $(FLOW_REPORTS)/read_path.txt; \
+	  status=$$?; grep -E 'Startpoint|Endpoint|slack' $(FLOW_REPORTS)/read_path.txt; exit $$status
+
 # violations that the router left, held to signoff/pending
 check-route: route
 	CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt CHECK_PENDING=signoff/pending tclsh scripts/check_route.tcl
