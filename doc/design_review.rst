@@ -6,9 +6,9 @@ requirements, the plan and the sign-off limits. They worked concrete cases throu
 budgets. Every finding below has its failing case, its severity, the fix now in Goldeneye-PWE
 specification or the reason for none, and the test or run that covers it. A run named ``+test=`` is a run
 of the top-level testbench, and the reorder models are the Murphi models that ``make model`` checks.
-Every testbench run and both models pass. The sign-off checks named below ran in the first whole
-sign-off run on the routed block (run signoff-1, see the run record of sign-off), and the own checks
-(``make reset-x``, ``make unit-gates``) run in the landing check.
+Every testbench run and both models pass. The sign-off checks named below ran in the whole
+sign-off runs on the routed block (runs signoff-1 and signoff-2, see the run record of sign-off), and the
+own checks (``make reset-x``, ``make unit-gates``, ``make latency-final``) run in the landing check.
 
 Plan review
 -----------
@@ -52,16 +52,16 @@ R9   After ``rst_n`` alone a source in mid-frame is    serious   ``tuser[0]`` ma
 R10  A 165-um reorder buffer leaves 7.8-um             serious   The buffer takes 8 x 16.72 + 4 x 14 = 190 um      run First placement,
      channels that get no taps, beside 256 capture               under the notch. Channels that hold cells are     ``check-floorplan``,
      flops a column.                                             at least 14 um, and narrower gaps are blocked.    sign-off placement
-R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid check
-     straps never cross the rails or the macro                   straps over each channel and macro column, at     (passes) and IR check
-     stripes.                                                    a pitch of at most 40 um. M8 only meshes M9.      (VSS 4.16%, a listed
-                                                                                                                   miss)
+R11  M2, M4 and M8 all run horizontally, so M8         serious   The rails and macro stripes join vertical M9      sign-off grid, ir and
+     straps never cross the rails or the macro                   pairs of 0.544-um members over each channel and   drc checks (run
+     stripes.                                                    macro column, inside each end of wide row spans   signoff-2); ir-5:
+                                                                 and at most 16 um apart. M8 only meshes M9.       VDD 2.18%, VSS 2.26%
 R12  The cell ceiling of 172,000 lets a netlist of     minor     None. The ceiling bounds synthesis settings,      run table, cells
      258,000 cells pass.                                         and the sizing parameter brings the count to      at each synthesis
                                                                  86,000, which the run table checks.
-R13  The 4- and 5-cycle latency bounds have no goal    minor     None in the limits. Unit benches of the           ``make unit`` (RTL),
-     in the limits.                                              reorder buffer and the MAC table measure both     ``make unit-gates``
-                                                                 on RTL and on netlists: 4 and 5 cycles.           (netlists)
+R13  The 4- and 5-cycle latency bounds have no goal    minor     None in the limits. Latency benches measure both  ``make unit`` (RTL),
+     in the limits.                                              on the RTL, on the units' netlists and on the     ``make unit-gates``,
+                                                                 block's routed netlist: 4 and 5 cycles.           ``make latency-final``
 R14  The cell estimate left out the buffer datapath    minor     The estimate is about 97,000, and the sizing      run table, first
      and the resolver's frame holding.                           parameter is set from the first synthesis.        synthesis
 R15  Above 64 contexts a 43rd macro is needed.         minor     Stated, and the floorplan places it.              floorplan script
@@ -70,10 +70,11 @@ R16  A 2.5-um sliver lies between the 168-um buffer    minor     A hard placemen
                                                                  now stand 168.3 um tall with their stacking
                                                                  gap, and the sliver of 7.2 um is blocked.
 R17  The early SRAM clock shrinks to about 30 ps at    minor     One or two hold buffers are budgeted for each     sign-off hold at the
-     FF, which leaves about zero hold slack at the               macro input. Sign-off hold passes at FF (worst    fast corner (passes),
-     macro inputs.                                               +5.0 ps), but the macros are clocked only 30 ps   ``check-clocks``
-                                                                 ahead at SS on the median, and the MAC table's    (macro advance, a
-                                                                 up to 18 ps late.                                 listed miss)
+     FF, which leaves about zero hold slack at the               macro input. Each macro takes the nearest tree    fast corner (run
+     macro inputs.                                               point within 12 ps of its target, through a       signoff-2),
+                                                                 drive buffer where that point is far. On route-5  ``check-clocks``
+                                                                 the macros lead by 8 to 84 ps at SS, median 41.   (macro advance, a
+                                                                                                                   listed miss)
 R18  With ``tm_in`` frames A, B, A on one pseudowire,  minor     Each frame in flight is compared.                 ``+test=encap``
      comparing only the previous frame repeats a
      sequence number.

@@ -17,8 +17,22 @@ Clock     Period    Use
 both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
+The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
+registers, is the latency that the port budgets count from (route-5, the clock report on sign-off's
+extraction):
+
+========  ===================  ===================  ===============================
+Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
+========  ===================  ===================  ===============================
+``clk``   393.3 ps             245.4 ps             370.8 to 419.6 ps (38,259)
+``pclk``  118.9 ps             71.7 ps              117.0 to 120.6 ps (96)
+========  ===================  ===================  ===============================
+
+The port registers of ``clk`` lie within 23.6 ps of each other at SS and 16.7 ps at FF (2,819 registers),
+and none is more than 15 ps from the mean register arrival. The SRAMs are clocked ahead of the registers, 8 to 84 ps at SS.
+
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
-variation. The block's own trees start at the clock pins. The chip must deliver ``clk`` to the block
+variation. The chip must deliver ``clk`` to the block
 and to the registers at the far end of each stream port (network MAC, traffic manager, access side)
 with a skew that fits inside the port budgets below. The two clocks need no phase relation, because
 every crossing inside the block is synchronized.
@@ -144,13 +158,15 @@ Power
 
 The block's supply pins are its VDD and VSS straps on M9, 0.544 um wide in pairs, placed over every
 channel and each macro column, inside each end of the wide spans of rows, and at most 16 um apart over
-the rows. The chip grid connects to them from
-above. Signals use M1 to M7 only. Inside the block M8 meshes the M9 straps over the macros, and via
+the rows. The chip grid connects to them from above. Signals use M1 to M7 only. Inside the block M8 meshes the M9 straps over the macros, and via
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
-The specification allows a static IR drop of 3% on each rail, and the block closes that figure from
-its M9 pins down to the cells. The chip's grid down to those pins adds its own drop, so the chip team
-must hold its share of the supply budget above the block's pins. The memory release gives 103.5 mW of
+The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
+pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 2.18% on VDD and 2.26% on
+VSS in run ir-5, at the workload's power. The drops of the two levels add, so the chip's grid must
+deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the block at
+2.7%, or 0.74% (5.2 mV) against the measured figures. The chip feeds the M9 pairs from above through the
+pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
 static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 
 Scan

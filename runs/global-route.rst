@@ -55,14 +55,15 @@ channels' edges (311 edges). A third, not run in the flow, raises the south macr
 open global router it took route-4's overflow from 993 to 591 tracks, but it moves every macro of the
 row and the pins' stretch under them.
 
-====================  ========================  ===============================
-figure                route-4                   route-5
-====================  ========================  ===============================
-overflow              1,144 tracks, 1,085 edges  47 tracks, 47 edges
-edges short of tracks 0                         0
-router violations     0                         0
-M6 capacity           2,139,330                 2,825,461 (tracks, after reserve)
-====================  ========================  ===============================
+=====================  ==========================  ===============================
+figure                 route-4                     route-5
+=====================  ==========================  ===============================
+overflow               1,144 tracks, 1,085 edges   47 tracks, 47 edges
+edges short of tracks  0                           0
+router violations      0                           0
+M6 tracks, after the   2,139,330                   2,825,461
+reserve
+=====================  ==========================  ===============================
 
 .. code-block:: text
 
