@@ -242,6 +242,9 @@ TT      0 to 2.93 ps more in the model   0.43 ps     0.55 ps
 FF      0 to 2.94 ps more in the model   0.45 ps     0.38 ps
 ======  ===============================  ==========  ==============
 
+On route-5, in the views check of the signoff-2 run, every port group of each model lies within 2.96 ps
+of the routed block at SS, TT and FF, over the same 1,997 ports.
+
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by
 as much at input hold, and by up to 10.3 ps at input setup, while the outputs agree within 0.83 ps
