@@ -77,5 +77,7 @@ VSS                    4.16%, 29.1 mV         2.26%, 15.8 mV at the same clock b
    pass drop/VSS: 2.2637 % (at most 3), 15.8 mV at clkbuf_leaf_22_clk (354.996, 93.42)
 
 Both rails are under the 2.7% aimed at. The worst point is now a leaf clock buffer in the second
-buffer channel, not a row end, and the two rails read within 0.1 point of each other. The figures of
-the final layout are in the whole sign-off record. M7.W.2 is judged by the deck in the whole run.
+buffer channel, not a row end, and the two rails read within 0.1 point of each other. On route-5 the
+whole sign-off run (signoff-2) reads 1.95% on VDD and 2.06% on VSS (14.4 mV), and its deck finds no
+M7.W.2 marker. It finds a new class instead, M5.W.3, at the M5 pads of the same stacks, 0.48 um wide;
+the sign-off record gives the cause and the member width that avoids it.

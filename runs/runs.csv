@@ -40,3 +40,4 @@ views-1,hand-off views of route-4 and their check (SS TT FF),,,,,,,views-check.r
 correlation-1,routed check of route-4 on sign-off's extraction (router),0.0088,,0.0047,,,,correlation.rst
 ir-5,static IR drop of the first layout with the narrow M9 pairs (sign-off's ir alone),,,,,,,power-grid.rst
 route-5,detailed route: narrow M9 pairs; port registers and chain ends at the mean; M6 reserve a tenth; hold repair on sign-off's extraction,0.012,0.0,0.005,47,0,84737,clock-report.rst
+signoff-2,make signoff from a clean checkout of 5156943 on route-5 (both modes),0.0117,0.0,0.0052,47,21738,84737,signoff.rst

@@ -1,5 +1,8 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+First run (signoff-1)
+---------------------
 
 Run signoff-1 is the first whole ``signoff run`` on the routed block, in both modes, at SS, TT and FF
 with extracted parasitics. It judged layout route-4, which ``make final`` built at commit a4f1a25 from
@@ -17,7 +20,7 @@ with no entry.
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Passed
-------
+~~~~~~
 
 ====================  ==============================================================================
 Check                 Figures and notes (signoff-1)
@@ -49,7 +52,7 @@ goals                 the throughput goal
    figures: ... power_mw=309.82 period_ns=0.71111 setup_slack_ns=0.010522 hold_slack_ns=0.004697
 
 Failed, by class
-----------------
+~~~~~~~~~~~~~~~~
 
 Each failure stands in ``signoff/pending`` with its figure, or has been mended as said.
 
@@ -111,17 +114,77 @@ tree picks each chain's last flop by its distance from the port alone; it should
 clock arrives near the mean.
 
 Not applicable
---------------
+~~~~~~~~~~~~~~
 
 ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block: the design is one flat
 level, so flat timing across a hierarchy has nothing to join), ``frozen``, ``rebuilt`` and ``faults``
 (none listed), and ``record``, which wrote the figures rather than comparing them.
 
 RTL freeze
-----------
+~~~~~~~~~~
 
 The RTL is frozen at commit 4c23f3c (tag ``rtl-freeze``), the RTL of route-4 and signoff-1. Its last
 change padded the oldest-context sweep's tables, so that the netlist proof needs no don't-care for
 unknown reads. None of the failures above calls for an RTL change. The outline that 63% over the L
 gives from this RTL is a box of 480.33 by 320.22 um with a notch of 192.13 by 144.18 um at x 288.198
 um, y 176.04 um, 126,110 um2 over the L, from 16,800 um2 of cells and 62,607 um2 of macros.
+
+Second run (signoff-2)
+----------------------
+
+Run signoff-2 is ``make signoff`` from a clean checkout of commit 5156943, on 8 threads for the flow and
+6 cores for the sign-off command, with ``--record``. It built layout route-5 from the frozen RTL (the
+clean build gave route-5's figures exactly), wrote and checked the views, ran the sign-off command in
+both modes and the project's own checks beside it, and took 2 hours 52 minutes, about 30 of them for
+the flow and the views, beside the landing check of the same commit. ``runs/signoff.csv`` holds its
+figures.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 8850 s
+           fail rule/M5.W.3: 21738 of 'M5 horizontal width may not be an even integer multiple of its minimum
+             width' at (156.86, 95.01) in goldeneye_pwe, ... stock blocks have none
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 291216 markers lie in 21 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=310.79 period_ns=0.71111 setup_slack_ns=0.011666 hold_slack_ns=0.005207
+   SIGNOFF FAIL goldeneye_pwe (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   11 passed, 1 failed
+
+================================  =========================  =========================
+Check                             signoff-1 (route-4)        signoff-2 (route-5)
+================================  =========================  =========================
+setup, SS, ``func``               +10.5 ps                   +11.7 ps
+hold, SS / TT / FF                +15.5 / +9.3 / +4.7 ps     +16.3 / +10.1 / +5.2 ps
+setup, SS, ``shift``              +5.06 ns                   +4.80 ns
+port skew (at most 35.6 ps)       47.4 ps, failed            14.4 ps, passed
+static IR drop, VDD / VSS         2.92% / 4.16%, failed      1.95% / 2.06%
+DRC beyond stock blocks           M7.W.2, 6,426 markers      M5.W.3, 21,738 markers
+gate-level simulation             22 runs, failed            24 runs, passed
+mutants                           28 of 30, 19 of 20         28 of 30, 19 of 20
+power at TT over the workload     309.8 mW                   310.8 mW
+cells after routing               115,928                    115,103
+================================  =========================  =========================
+
+The project's own checks in the same run all passed on route-5: the views check (every model within
+2.96 ps of the routed block), routed timing on sign-off's extraction (setup +12 ps, hold +5 ps), the
+clock report (port registers 23.6 and 16.7 ps at SS and FF; the macro advance, 8.1 to 83.9 ps, is a
+listed miss), SLVT share (4.0%), floorplan and chains, scan shift through all 16 chains, the
+four-state reset run, the latency benches on the unit netlists and on the routed netlist (4 and 5
+cycles), and the netlist proof.
+
+The static drop, M7.W.2 and the port skew closed as the run records of the grid and the tree
+expected. No M7 shape in the 324 windows is wider than the rule allows, and the worst drop, 14.4 mV on
+VSS, lies at a leaf clock buffer, not at a row end.
+
+The one failure is new and comes from the same change. Each M9 member is 0.544 um wide, so the V4 and
+V5 arrays of a via stack take five cuts at the 0.114-um pitch, and the M5 pad between them is
+0.024 + 4 x 0.114 = 0.48 um wide. The deck's M5.W.3 flags an M5 shape whose width is an even multiple of
+the 24-nm minimum, up to 0.48 um. The markers read in the window files are M5 shapes 0.48 um wide and
+54 nm tall, one on each rail that a member crosses. On the 1.6-um straps of signoff-1 the same
+arithmetic gives pads of 1.39 um, beyond the widths that the rule lists. A member of 0.608 um takes six cuts, which leave an M5 pad of 0.594 um and an M7 pad of 0.602 um,
+within both rules, at a pair width of 1.79 um. That change needs a new route and sign-off run, and it is
+listed in ``signoff/pending`` under ``goldeneye_pwe:drc:rule/M5.W.3`` until then.
+
+Not run: ``--only drc`` with two other seeds, which the other windows of the die need before the DRC
+classes can be called closed; the ``shift`` mode's clock report; a run with ``--release``.
