@@ -605,7 +605,11 @@ Clocks and scan
 ---------------
 
 ``clk`` is one tree. The SRAM clock pins are taken off it ahead of the register leaves, and the macros
-are clocked about 50 ps early at SS, which serves both the read path and the input hold. Clock gates
+are clocked about 50 ps early at SS, which serves both the read path and the input hold. Each macro has
+a buffer of its own beside its clock pin, fed from the nearest tree point whose arrival suits it, and a
+second buffer beside that point drives the wire where it is over 20 um long. Port budgets count from the
+mean register arrival, so each register at a ``clk`` port is hung on a leaf clocked within about 8 ps of
+that mean, and each ``clk`` chain ends on such a register. Clock gates
 (``pwe_clock_gate``, an ICG cell) sit on the reorder contexts, the buffer capture registers and other
 wide enabled registers. Each gate opens when its enable is 1, when the reset is active or when
 ``scan_en`` is 1. ``pclk`` has its own small tree.
