@@ -182,10 +182,13 @@ V5 arrays of a via stack take five cuts at the 0.114-um pitch, and the M5 pad be
 0.024 + 4 x 0.114 = 0.48 um wide. The deck's M5.W.3 flags an M5 shape whose width is an even multiple of
 the 24-nm minimum, up to 0.48 um. The markers read in the window files are M5 shapes 0.48 um wide and
 54 nm tall, one on each rail that a member crosses. On the 1.6-um straps of signoff-1 the same
-arithmetic gives pads of 1.39 um, beyond the widths that the rule lists. A floorplan with members of 0.608 um was built to try the fix: its V2 arrays took six cuts,
+arithmetic gives pads of 1.39 um, beyond the widths that the rule lists. Two floorplans were built to try the fix. With members of 0.608 um the V2 arrays took six cuts,
 but the V4 and V5 arrays still took five, since the M4 pad needs 11 nm of enclosure on each side, and
-the M5 pad stayed 0.48 um. A member of about 0.62 um (six cuts, a 0.594-um M5 pad, a 0.602-um M7 pad)
-or a cut pitch of 0.12 um (a 0.504-um M5 pad) meets both rules. Either needs a new route and sign-off
+the M5 pad stayed 0.48 um. With members of 0.624 um 31,237 arrays took six cuts (a 0.594-um M5 pad),
+but 47, where a member overlaps the end of a macro's M4 pin, still took five. An array of *n* cuts at a
+pitch *p* is 0.024 + (*n* - 1) *p* um wide, and at 0.114 um only *n* = 5 is an even multiple of 24 nm.
+At a pitch of 0.116 um no array of 2 to 5 cuts is a multiple of 24 nm (one cut is the minimum width
+itself, which the rule does not flag), and the M7 pad of a five-cut stack is 0.496 um. That change needs a new route and sign-off
 run, and the class is listed in ``signoff/pending`` under ``goldeneye_pwe:drc:rule/M5.W.3`` until then.
 
 Not run: ``--only drc`` with two other seeds, which the other windows of the die need before the DRC
