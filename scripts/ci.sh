@@ -11,13 +11,16 @@ step lint make lint
 start bench make bench
 
 step place make place
-step floorplan-check make check-floorplan
-step slack make check-slack
-step slvt make check-slvt
-step grid make check-grid
-step early make early
+
+# the checks of the placed layout need nothing later, so they run beside the rest of the flow
+start floorplan-check make check-floorplan
+start slack make check-slack
+start grid make check-grid
+start early make early
+
 step final make final
 step route make check-route
+step slvt make check-slvt
 
 start routed-slack make check-routed-slack
 start equivalence make equivalence
@@ -26,6 +29,7 @@ start scan-shift make scan-shift
 start reset-x make reset-x
 start unit-gates make unit-gates
 start latency-final make latency-final
-finish routed-slack equivalence clocks scan-shift reset-x unit-gates latency-final bench
+finish floorplan-check slack grid early routed-slack equivalence clocks scan-shift reset-x unit-gates \
+  latency-final bench
 
 summary
