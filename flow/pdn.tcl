@@ -185,9 +185,13 @@ set bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 add_pdn_stripe -grid core -layer M8 -width 0.14 -spacing 0.08 -pitch 10000 -offset [expr {0.13 - $bottom}] \
   -number_of_straps 1 -starts_with GROUND -allow_out_of_core
 
-# via arrays above M6 need wider cut pitches than pdngen's default, which breaks the deck's V6 and V8 spacing
+# via arrays above M6 need wider cut pitches than pdngen's default, which breaks the deck's V6 and V8 spacing.
+# The stacks from the rails and the macro pins to the M9 members take a pitch of 0.14 um: a 0.544-um member
+# then holds four cuts, whose M5 pad (0.444 um) and M7 pad (0.452 um) are within the layers' widest and are
+# no even multiple of their narrowest (24 and 32 nm), which the deck forbids; five cuts at 0.114 um left an
+# M5 pad of 0.48 um, and five at 0.116 um would exceed M5's widest
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.14
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M8 meshes the M9 straps over the macros alone: over the rows a strap of one net cuts the stacks from
@@ -198,5 +202,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.162 0 0.162 0}
 set mesh_width 1.6
 add_pdn_stripe -grid macros -layer M8 -width $mesh_width -spacing $mesh_width -pitch 12.8 -offset 2.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.14
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
