@@ -133,47 +133,80 @@ foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only -trace_
     dict set port_registers [$inst getName] $inst
   }
 }
-set leaf_times {}
-foreach leaf $leaves {
-  lassign $leaf net x y
-  lappend leaf_times [list $net $x $y [leaf_arrival $net]]
-}
-set moved 0
+# Each register that joins a leaf adds to its load and delays every register on it, so a leaf takes at most
+# two new registers in a round, each round is timed again, and a move that the new timing shows farther
+# from the mean than before is taken back. Unbounded, one pass moved 219 registers onto the best leaves and
+# widened the spread from 35 to 66 ps.
+set per_leaf 2
+set rounds 4
 set before {}
 dict for {name inst} $port_registers {
-  set clock_pin [$inst findITerm CLK]
-  set late [arrival $clock_pin]
-  lappend before $late
-  if {abs($late - $mean) <= $window} {
-    continue
+  lappend before [arrival [$inst findITerm CLK]]
+}
+set moved 0
+set undone 0
+for {set round 0} {$round < $rounds} {incr round} {
+  set leaf_times {}
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    lappend leaf_times [list $net $x $y [leaf_arrival $net]]
   }
-  lassign [centre [$inst getBBox]] x y
-  set best ""
-  set best_score [expr {abs($late - $mean)}]
-  foreach leaf $leaf_times {
-    lassign $leaf net px py time
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance > $reach} {
+  set joined {}
+  set trial {}
+  dict for {name inst} $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set late [arrival $clock_pin]
+    if {abs($late - $mean) <= $window} {
       continue
     }
-    set score [expr {abs($time + 0.2 * $distance - $mean)}]
-    if {$score < $best_score - 3.0} {
-      set best $net
-      set best_score $score
+    lassign [centre [$inst getBBox]] x y
+    set best ""
+    set best_score [expr {abs($late - $mean)}]
+    foreach leaf $leaf_times {
+      lassign $leaf net px py time
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance > $reach || ([dict exists $joined $net] && [dict get $joined $net] >= $per_leaf)} {
+        continue
+      }
+      set score [expr {abs($time + 0.2 * $distance - $mean)}]
+      if {$score < $best_score - 3.0} {
+        set best $net
+        set best_score $score
+      }
+    }
+    set old [$clock_pin getNet]
+    if {$best ne "" && $best ne $old} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      dict incr joined $best
+      lappend trial [list $inst $old [expr {abs($late - $mean)}]]
     }
   }
-  if {$best ne "" && $best ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr moved
+  if {[llength $trial] == 0} {
+    break
   }
+  estimate_parasitics -placement
+  set back 0
+  foreach move $trial {
+    lassign $move inst old miss
+    set clock_pin [$inst findITerm CLK]
+    if {abs([arrival $clock_pin] - $mean) > $miss} {
+      $clock_pin disconnect
+      $clock_pin connect $old
+      incr back
+    }
+  }
+  if {$back} {
+    estimate_parasitics -placement
+  }
+  incr moved [expr {[llength $trial] - $back}]
+  incr undone $back
 }
-estimate_parasitics -placement
 set after {}
 dict for {name inst} $port_registers {
   lappend after [arrival [$inst findITerm CLK]]
 }
-puts "cts_repair: [dict size $port_registers] port registers, $moved moved to another leaf; arrival\
+puts "cts_repair: [dict size $port_registers] port registers, $moved moves to another leaf kept and $undone taken back; arrival\
   [format %.1f [tcl::mathfunc::min {*}$before]] to [format %.1f [tcl::mathfunc::max {*}$before]] ps before,\
   [format %.1f [tcl::mathfunc::min {*}$after]] to [format %.1f [tcl::mathfunc::max {*}$after]] ps after,\
   mean register [format %.1f $mean] ps"
