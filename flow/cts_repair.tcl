@@ -120,19 +120,8 @@ set on_tree {}
 foreach register $registers {
   dict set on_tree [[lindex $register 0] getName] 1
 }
-set port_registers {}
-set data_inputs [get_ports -filter "direction == input" {acc_* net_* tm_*}]
-set data_outputs [get_ports -filter "direction == output" {acc_* net_* tm_* scan_out*}]
-foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only -trace_arcs enabled] \
-  [get_fanin -to $data_outputs -flat -startpoints_only -trace_arcs enabled]] {
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst ne "NULL" && [dict exists $on_tree [$inst getName]]} {
-    dict set port_registers [$inst getName] $inst
-  }
-}
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers $block $on_tree]
 # Each register that joins a leaf adds to its load and delays every register on it, so a leaf takes at most
 # two new registers in a round, each round is timed again, and a move that the new timing shows farther
 # from the mean than before is taken back. Unbounded, one pass moved 219 registers onto the best leaves and

@@ -84,7 +84,7 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
-	  flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS) $(TIMER_TCL),\
+	  flow/port_registers.tcl flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS) $(TIMER_TCL),\
 	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts
@@ -98,7 +98,8 @@ ROUTED_PICTURE := $(FLOW_REPORTS)/6_final.png
 
 .PHONY: route final
 route: global-route
-	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route_repair.tcl flow/extraction.tcl \
+	$(call stage,route,$(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/route_repair.tcl flow/clock_eco.tcl \
+	  flow/clock_arrivals.tcl flow/port_registers.tcl flow/extraction.tcl \
 	  flow/output_delays.tcl $(FLOW_CONSTRAINTS),\
 	  $(ORFS) POST_DETAIL_ROUTE_TCL=$(abspath flow/route_repair.tcl) do-route)
 

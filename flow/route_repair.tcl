@@ -19,6 +19,29 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] output_delays.tcl]
 
+# macros and port registers of clk go to the tree nets that the routed wires show at the arrival that the
+# clock report wants, macros first; the arrivals are the slow corner's, from a session of their own, and
+# after each phase the touched nets are routed again and extracted, so that the next phase and the hold
+# repair see their new arrival
+set ::env(ECO_ARRIVALS) $::env(RESULTS_DIR)/5_2_route_clock.txt
+set ::env(ARRIVAL_DEF) $::env(EXTRACT_DEF)
+set ::env(ARRIVAL_SPEF) $spef
+set ::env(ARRIVAL_LEFS) $::env(EXTRACT_LEFS)
+set ::env(ARRIVAL_LIBS) $::env(SLOW_LIB_FILES)
+set ::env(ARRIVAL_SDC) $::env(FLOW_SDC_FILE)
+set ::env(ARRIVAL_OUT) $::env(ECO_ARRIVALS)
+foreach clock_eco_phase {macros ports} {
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] \
+    clock_arrivals.tcl] >@ stdout 2>@ stderr
+  source [file join [file dirname [info script]] clock_eco.tcl]
+  if {$clock_eco_moves > 0} {
+    detailed_route {*}$::all_args
+    write_def $::env(EXTRACT_DEF)
+    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $extraction >@ stdout 2>@ stderr
+    read_spef $spef
+  }
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
 detailed_placement
