@@ -9,20 +9,20 @@
 # pin that joins the net beside that sink will see, plus the short wire to it. Each move is made once, and
 # the touched nets are routed again and extracted by the caller before the hold repair.
 #
-# Known limit: the guess leaves out the load that a move takes off the leaf that the register leaves, so
-# the registers left there arrive earlier. On route-10 the earliest port registers (u_net_out_skid, whose
-# leaves gave up many registers) read 378 ps before the port phase and 365 ps after it, 25 ps ahead of the
-# mean, and the port registers spread 37.4 ps at SS against the clock report's 35.6.
+# The guess leaves out the load that a move takes off the leaf that the register leaves, so the registers
+# left there arrive earlier. The caller therefore runs the port phase twice: on route-10, with one phase,
+# the earliest port registers (u_net_out_skid, whose leaves gave up many registers) read 378 ps before the
+# phase and 365 ps after it, and the port registers spread 37.4 ps at SS; on route-11, with two, 33.7 ps.
 #
 # The arrivals are read from the file that clock_arrivals.tcl writes (ECO_ARRIVALS): the slow corner alone,
 # midway between early and late, as the clock report takes them. Within this session both corners are
 # loaded, so its own early arrival would be the fast corner's, and the late one alone ranks leaves
 # differently (early and late differ by 50 to 60 ps on a path, and not by the same on every path).
 #
-# Sourced by route_repair.tcl twice, once the route is extracted and the arrivals written: with
-# clock_eco_phase set to macros, then, after the touched nets are routed and extracted again, to ports, so
-# that the port registers are placed on arrivals that already hold the macros' new load. Sets
-# clock_eco_moves.
+# Sourced by route_repair.tcl once the route is extracted and the arrivals written, with clock_eco_phase
+# set to macros, then, each time after the touched nets are routed and extracted again, twice to ports, so
+# that the port registers are placed on arrivals that already hold the macros' new load and the first
+# port phase's. Sets clock_eco_moves.
 # Hooks are sourced inside a proc, so the names that the procs below read are global.
 global eco_block eco_dbu eco_times eco_ports eco_nets eco_joined eco_per_net eco_wire
 

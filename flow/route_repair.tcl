@@ -22,7 +22,8 @@ source [file join [file dirname [info script]] output_delays.tcl]
 # macros and port registers of clk go to the tree nets that the routed wires show at the arrival that the
 # clock report wants, macros first; the arrivals are the slow corner's, from a session of their own, and
 # after each phase the touched nets are routed again and extracted, so that the next phase and the hold
-# repair see their new arrival
+# repair see their new arrival. The port registers take a second phase, since a register that leaves a
+# leaf makes the registers left on it earlier, which the first phase cannot foresee.
 set ::env(ECO_ARRIVALS) $::env(RESULTS_DIR)/5_2_route_clock.txt
 set ::env(ARRIVAL_DEF) $::env(EXTRACT_DEF)
 set ::env(ARRIVAL_SPEF) $spef
@@ -30,7 +31,7 @@ set ::env(ARRIVAL_LEFS) $::env(EXTRACT_LEFS)
 set ::env(ARRIVAL_LIBS) $::env(SLOW_LIB_FILES)
 set ::env(ARRIVAL_SDC) $::env(FLOW_SDC_FILE)
 set ::env(ARRIVAL_OUT) $::env(ECO_ARRIVALS)
-foreach clock_eco_phase {macros ports} {
+foreach clock_eco_phase {macros ports ports} {
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join [file dirname [info script]] \
     clock_arrivals.tcl] >@ stdout 2>@ stderr
   source [file join [file dirname [info script]] clock_eco.tcl]
