@@ -18,18 +18,20 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-5, the clock report on sign-off's
+registers, is the latency that the port budgets count from (route-10, the clock report on sign-off's
 extraction):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   393.3 ps             245.4 ps             370.8 to 419.6 ps (38,259)
-``pclk``  118.9 ps             71.7 ps              117.0 to 120.6 ps (96)
+``clk``   389.7 ps             243.5 ps             357.4 to 427.3 ps (38,259)
+``pclk``  128.5 ps             76.0 ps              126.2 to 129.7 ps (96)
 ========  ===================  ===================  ===============================
 
-The port registers of ``clk`` lie within 23.6 ps of each other at SS and 16.7 ps at FF (2,819 registers),
-and none is more than 15 ps from the mean register arrival. The SRAMs are clocked ahead of the registers, 8 to 84 ps at SS.
+The port registers of ``clk`` lie within 37.4 ps of each other at SS (364.9 to 402.2 ps) and 27.9 ps at
+FF (2,822 registers), and none is more than 25 ps from the mean register arrival. The project aims at
+35.6 ps for the spread, and the miss at SS is listed in ``signoff/pending``. The SRAMs are clocked 24 to
+73 ps ahead of the mean register at SS.
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -243,7 +245,9 @@ FF      0 to 2.94 ps more in the model   0.45 ps     0.38 ps
 ======  ===============================  ==========  ==============
 
 On route-5, in the views check of the signoff-2 run, every port group of each model lies within 2.96 ps
-of the routed block at SS, TT and FF, over the same 1,997 ports.
+of the routed block at SS, TT and FF, over the same 1,997 ports, and on route-10, in the views check of
+the signoff-4 run, within 2.93 ps at each corner (46 port groups). The views of route-11 have not been
+written or checked.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

@@ -638,6 +638,14 @@ from one side only. Between these, pairs stand at most 16 um apart wherever both
 No member crosses the end of a macro's M8 mesh, where its via would be cut. The M9 straps are the block's
 supply pins.
 
+The via arrays from the rails and the macros' supply pins up to M8 have a cut pitch of 0.14 um, so a
+0.544-um member holds four cuts across. An array of *n* cuts at a pitch *p* leaves a pad of about
+0.024 + (*n* - 1) *p* um on the metal between two cut layers. At 0.14 um the M5 pads are 0.444 um (four
+cuts) and 0.304 um (three), and the M7 pads 0.452 and 0.312 um: each within the layer's widest, and none
+an even multiple of its narrowest width, which the kit's design rules forbid on M5 and M7 for widths up
+to the widest. Five cuts at the default 0.114 um gave 0.48-um M5 pads, which is such a multiple. The
+cuts from M8 to M9 over the macros keep 0.114 um.
+
 The M1 and M2 rails together have about 28 ohm/um. A rail between two straps *L* apart has its worst
 point halfway, and its drop there is *j* x 28 x *L*\ :sup:`2` / 8 for a current *j* per um of row. A
 rail that ends at a macro drops as much over *L*/2 to its end as a rail fed from both sides over *L*.

@@ -195,3 +195,73 @@ alone (route-4, -17.7 to 47.6 ps), a drive buffer with wire priced at 0.1 ps/um 
 0.25 ps/um (10.5 to 75.0 ps), both read on the flow's old extraction, and the nearest point within 12 ps
 (route-5, 8.1 to 83.9 ps). The row stays listed with route-5's figures.
 The ``shift`` mode is not measured.
+
+Port registers and macros on the routed arrivals (route-6 to route-11)
+----------------------------------------------------------------------
+
+Route-6 changed only the cut pitch of the grid's via stacks (power-grid record), yet its port registers
+of ``clk`` spread 48.2 ps at SS (364.0 to 412.2 ps) and 32.9 ps at FF, against 23.6 and 16.7 ps on
+route-5. The tree stage had moved 219 port registers in one pass, each to the leaf that the placement
+estimate timed nearest the mean, and many of them chose the same few leaves. A register that joins a
+leaf loads it and delays every register on it, so the estimate of the port registers went from 413 to
+449 ps before the moves to 414 to 480 ps after them, and the routed spread followed.
+
+Three changes were made and measured, each on the same placement:
+
+* route-7: the tree stage moves port registers in up to four rounds, at most two new registers on a
+  leaf in a round, times the tree again after each round and takes back a move that ends farther from
+  the mean (``flow/cts_repair.tcl``). The estimate went from 420.0 to 445.3 ps before to 421.4 to 443.2
+  ps after (247 moves kept, 7 taken back), but routed, the port registers still spread 39.3 ps at SS.
+  On route-7, timed in the open timer at the late slow corner, a leaf's routed arrival departs by 8.6 ps
+  (one standard deviation over 1,575 leaves) from a straight line through the placement estimate of the
+  same layout, while the registers on one leaf lie within 1.5 ps of each other (median). The estimate
+  cannot rank leaves finer than that.
+* route-8 to route-10: after detailed routing, the routed wires are extracted as sign-off extracts them,
+  and the tree is timed on them at the slow corner alone, midway between early and late, as this report
+  times it (``flow/clock_arrivals.tcl``). Each macro whose advance lies more than 18 ps from 50 ps moves
+  the tap of its buffer chain to the tree net within 150 um whose sink there, with 0.15 ps per um of
+  wire, gives it an advance within 12 ps of 50 ps, the nearest such net first. The touched nets are
+  routed and extracted again, the tree timed again, and each port register more than 9 ps from the mean
+  register joins the leaf within 30 um whose nearest register comes nearest the mean, at most three new
+  registers to a leaf (``flow/clock_eco.tcl``). The hold repair follows on the extracted wires.
+  Route-8 timed on the late arrival alone (36.4 ps) and route-9 let port registers join nets above the
+  leaves (37.1 ps). Route-10 has one port phase, route-11 two: a register that leaves a leaf unloads it,
+  so the registers left there arrive earlier, which the first phase cannot foresee and the second sees.
+
+Arrivals in ps at SS on the flow's extraction, from ``make check-clocks``:
+
+==========================================  ===============  ===============  ===============  ===============
+figure                                      route-6          route-7          route-10         route-11
+==========================================  ===============  ===============  ===============  ===============
+``clk`` port registers, least to most       364.0 to 412.2   362.8 to 402.1   364.9 to 402.2   367.8 to 401.5
+port-register skew, SS / FF (bar 35.6)      48.2 / 32.9      39.3 / 26.8      37.4 / 27.9      33.7 / 23.8
+all registers, skew at SS                                    51.5             70.0             69.9
+macro advance, least / median / most        7.4 / 46.0 /     -0.1 / 44.7 /    24.1 / 47.5 /    24.3 / 47.6 /
+(bar 20 to 80)                              81.4             80.3             72.8             72.9
+hold buffers                                5,255                             6,048            6,227
+==========================================  ===============  ===============  ===============  ===============
+
+.. code-block:: text
+
+   clock_eco: macros: 0 port registers and 10 macro taps moved
+   clock_eco: 2807 port registers, mean register 389.4 ps; routed arrival 362.8 to 405.5 ps; 309 moved to another net
+   clock_eco: 2807 port registers, mean register 389.7 ps; routed arrival 364.9 to 402.3 ps; 177 moved to another net
+   FAIL port-skew-clk-slow: skew 33.7 ps over 2822 port registers (367.8 to 401.5 ps), bar 35.6 ps, so the
+     port-skew-clk-slow row of signoff/pending must go
+   pass port-skew-clk-fast: skew 23.8 ps over 2822 port registers (233.5 to 257.3 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 24.3 ps (u_reorder.u_buffer.g_bank[1].u_sram_lo.u_macro),
+     median 47.6 ps, most 72.9 ps (u_mac_table.g_way[0].u_sram_lo.u_macro), bar 20 to 80 ps
+
+(The first FAIL line is the check's way of saying that a listed miss now passes; the row went from
+``signoff/pending`` with route-11.)
+
+Both misses of the clock report are closed on route-11. Every macro lies 24.3 to 72.9 ps ahead of the
+mean register (the ``macro-advance`` row left ``signoff/pending`` with route-10), and the port registers
+of ``clk`` spread 33.7 ps at SS and 23.8 ps at FF. The ten macro taps moved onto nets above the leaves,
+since the late macros need a tap earlier than any leaf, and the load they add there widened the spread
+over all registers from 51.5 to 70 ps; routed timing absorbs it (routing record and runs table). The
+hold repair after the moves adds 1,114 buffers on route-10 and 1,293 on route-11, against 553 on
+route-6 (hold-buffer record).
+
+Route-10 is the layout of the whole sign-off run signoff-4; route-11 differs from it only in the second
+port phase, and the whole sign-off run has not been made on it.

@@ -74,3 +74,31 @@ stacks from the macros' supply pins leave 4 tracks), and at pin access in the se
 M2 to M5. Detailed routing starts with them. A layout with no overflow at all needs one of the changes
 above that moves logic or macros, or a bank multiplexer grouped by channel, which the RTL freeze does
 not allow; it is listed in the design review.
+
+Route-6 and route-7
+-------------------
+
+The via stacks at a cut pitch of 0.14 um (power-grid record) take the same tracks as before on M2 to M7,
+since a stack's footprint is set by the member above it. The overflow after the timing repair of the
+global-route stage, from the stage's log:
+
+==========================  ==========================  ==========================  ==========================
+figure                      route-5                     route-6                     route-7
+==========================  ==========================  ==========================  ==========================
+overflow                    47 tracks, 47 edges         74 tracks, 71 edges         45 tracks, 45 edges
+edges short of tracks       0                           0                           0
+router violations           0                           0                           0
+==========================  ==========================  ==========================  ==========================
+
+.. code-block:: text
+
+   [INFO GRT-9010] 45 gcell edges exceed the adjusted capacity by 45 tracks; all have free tracks.
+
+Route-6 and route-7 differ only in the clock tree's port-register moves (clock report). The count moves by
+some tens of edges between layouts that change no macro, pin or grid, so it measures how close the strip
+under the south macros runs to the kept capacity rather than a new cause. Route-6's edges lay on the
+0.57-um strip at y 0 to 0.57 um under the south buffer macros (M2 10, M3 21, M4 6, M5 15, M6 4, M7 18),
+every one with free tracks. Detailed routing started with them and left no violation on either layout.
+The miss stays listed: the three attempts above (the M6 reserve, which is kept, region adjustments and a
+blockage on the strip) did not remove it, and the fourth, raising the south macro row, is not made.
+

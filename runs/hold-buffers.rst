@@ -66,3 +66,29 @@ cells after routing           115,970   115,145
 The repair after routing now adds more, since it reads sign-off's extraction and times the outputs as
 sign-off does (correlation record). The classes that a
 constraint or the tree removes at their cause, by the items above, are left for the area recovery.
+
+Route-6 to route-11
+-------------------
+
+Counted from the flow's logs (``RSZ-0032``, one line for each repair); route-5's figures are those of the
+table above, and its count at placement is the rest of its total:
+
+============================  ========  ========  ========  ========
+figure                        route-5   route-6   route-10  route-11
+============================  ========  ========  ========  ========
+hold buffers                  6,256     5,255     6,048     6,227
+at placement                  11        14        14        14
+behind the tree               4,437     3,625     4,102     4,102
+at global route               1,065     1,063     818       818
+after routing                 743       553       1,114     1,293
+============================  ========  ========  ========  ========
+
+Route-10's and route-11's routed moves of macro taps and port registers change clock arrivals after the
+route, and the repair that follows on the extracted wires added 1,114 and 1,293 buffers where route-6's
+added 553. The late macros
+that the macro class above charged to their taps now sit 24 to 73 ps ahead of the registers (clock
+record); their inputs' hold buffers were placed behind the tree, before the taps moved, and stay in the
+layout, since no stage takes out a hold buffer that is no longer needed. That, and the repair behind the
+tree on placement estimates, is the area recovery that is left for later work; no class was removed at
+its cause in these runs.
+

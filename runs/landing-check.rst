@@ -84,3 +84,25 @@ routed slack, SLVT count and clock figures.
    pass macro-advance: listed in signoff/pending: slow corner, 42 of 42 macros: least -17.7 ps ...
    Verdict: EQUIVALENT (exit 0)
    17 passed, 0 failed
+
+Fifth run
+---------
+
+The checks of the placed layout (floorplan, placed slack, grid and sign-off's early run) now start as
+soon as placement ends and run beside the rest of the flow (``scripts/ci.sh``). At commit 869f2d6 the
+landing check passed on a fresh clone, with an empty ``HOME``, in 41.7 minutes on 8 threads. It ran
+beside the flow and the first hour of a whole sign-off run (signoff-4) and a third flow, so the
+machine's 15 cores carried about 24 threads for the first 40 minutes, and the time is longer than the
+check takes alone. The clean build reproduced route-10: its DEF has the same SHA-256 (beginning
+``3875eec6``) as the sign-off run's clean build.
+
+.. code-block:: text
+
+   pass slack: worst setup slack +0.022 ns after placement, slow corner, functional mode
+   pass slack: worst setup slack +0.015 ns after routing, slow corner, sign-off's extraction, functional mode
+   pass slack: worst hold slack +0.005 ns after routing, fast corner, sign-off's extraction, functional mode
+   pass slvt: 6084 of 132772 cells are SLVT, 4.6% against at most 35%
+   pass route: the router left no violation
+   pass port-skew-clk-slow: listed in signoff/pending: skew 37.4 ps over 2822 port registers (364.9 to 402.2 ps), bar 35.6 ps
+   18 passed, 0 failed
+

@@ -81,3 +81,27 @@ buffer channel, not a row end, and the two rails read within 0.1 point of each o
 whole sign-off run (signoff-2) reads 1.95% on VDD and 2.06% on VSS (14.4 mV), and its deck finds no
 M7.W.2 marker. It finds a new class instead, M5.W.3, at the M5 pads of the same stacks, 0.48 um wide;
 the sign-off record gives the cause and the member width that avoids it.
+
+Cut pitch of the via stacks (route-6 on)
+----------------------------------------
+
+The narrow members closed M7.W.2 but opened M5.W.3 (signoff record): five cuts at the default pitch of
+0.114 um across a 0.544-um member leave an M5 pad of 0.48 um, an even multiple of M5's 24-nm minimum
+width. The stacks from the rails and from the macros' M4 supply pins up to M8 now take a cut pitch of
+0.14 um (``flow/pdn.tcl``), which puts four cuts under a member. Read from the floorplan's via
+definitions:
+
+==============================  ===========  ===========  ======================================
+array                           M5 pad       M7 pad       rule
+==============================  ===========  ===========  ======================================
+four cuts (rails, 0.544 um)     0.444 um     0.452 um     M5: at most 0.48 um, no even multiple
+                                                          of 24 nm; M7: at most 0.64 um, no even
+                                                          multiple of 32 nm
+three cuts (macro pin ends)     0.304 um     0.312 um     as above
+five cuts at 0.114 um (before)  0.480 um     not read     M5.W.3 flags 0.48 um
+==============================  ===========  ===========  ======================================
+
+The member width, the pair spacing and the pitch of the pairs are unchanged, so the straps' resistance
+is too; each stack has four cuts in a row where it had five, and the cut resistance of a stack rises by
+a quarter. @IR@
+

@@ -41,3 +41,11 @@ correlation-1,routed check of route-4 on sign-off's extraction (router),0.0088,,
 ir-5,static IR drop of the first layout with the narrow M9 pairs (sign-off's ir alone),,,,,,,power-grid.rst
 route-5,detailed route: narrow M9 pairs; port registers and chain ends at the mean; M6 reserve a tenth; hold repair on sign-off's extraction,0.012,0.0,0.005,47,0,84737,clock-report.rst
 signoff-2,make signoff from a clean checkout of 5156943 on route-5 (both modes),0.0117,0.0,0.0052,47,21738,84737,signoff.rst
+route-6,detailed route: via stacks at a cut pitch of 0.14 um; port registers moved in one pass at the tree,0.008,0.0,0.005,71,0,84592,clock-report.rst
+signoff-3,make signoff from a clean checkout of 6f87478 on route-6; cut off by a machine stop with no verdict,,,,,,84592,signoff.rst
+route-7,detailed route: port registers moved in bounded rounds at the tree,,,,45,0,84609,clock-report.rst
+route-8,detailed route: port registers moved on the routed late arrival (trial),,,,45,,,clock-report.rst
+route-9,detailed route: macro taps and port registers moved on routed arrivals in one phase (trial),0.025,,0.005,45,,,clock-report.rst
+route-10,detailed route: macro taps then port registers moved on routed arrivals at SS,0.015,0.0,0.005,45,0,84646,clock-report.rst
+route-11,detailed route: macro taps then port registers moved on routed arrivals at SS in two port phases,0.014,0.0,0.005,45,0,84657,clock-report.rst
+ci-869f2d6,landing check from a clean checkout of 869f2d6 (18 steps; beside a sign-off run and another flow),0.015,0.0,0.005,45,0,84646,landing-check.rst

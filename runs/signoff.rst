@@ -187,9 +187,35 @@ but the V4 and V5 arrays still took five, since the M4 pad needs 11 nm of enclos
 the M5 pad stayed 0.48 um. With members of 0.624 um 31,237 arrays took six cuts (a 0.594-um M5 pad),
 but 47, where a member overlaps the end of a macro's M4 pin, still took five. An array of *n* cuts at a
 pitch *p* is 0.024 + (*n* - 1) *p* um wide, and at 0.114 um only *n* = 5 is an even multiple of 24 nm.
-At a pitch of 0.116 um no array of 2 to 5 cuts is a multiple of 24 nm (one cut is the minimum width
-itself, which the rule does not flag), and the M7 pad of a five-cut stack is 0.496 um. That change needs a new route and sign-off
-run, and the class is listed in ``signoff/pending`` under ``goldeneye_pwe:drc:rule/M5.W.3`` until then.
+A pitch of 0.116 um, named in an earlier version of this record, does not serve: five cuts give an M5
+pad of 0.488 um, beyond the widest M5 shape that rule M5.W.2 allows (0.48 um), and the 0.594-um pad of
+the 0.624-um members breaks the same rule. The fix taken is a cut pitch of 0.14 um from the rails and
+the macro pins up to M8 (``flow/pdn.tcl``), so that a 0.544-um member holds four cuts. The floorplan's
+via definitions, read after the change, give M5 pads of 0.444 and 0.304 um (four and three cuts) and
+M7 pads of 0.452 and 0.312 um: each within its layer's widest (0.48 and 0.64 um), and none an even
+multiple of the layer's narrowest (24 and 32 nm). The M8-to-M9 cuts over the macros keep the 0.114-um
+pitch.
 
 Not run: ``--only drc`` with two other seeds, which the other windows of the die need before the DRC
 classes can be called closed; the ``shift`` mode's clock report; a run with ``--release``.
+
+Third run (signoff-3, not finished)
+-----------------------------------
+
+Run signoff-3 is ``make signoff`` from a clean checkout of commit 6f87478, on layout route-6: the via
+stacks at a cut pitch of 0.14 um, with the port-register moves of the tree stage in one pass. The clean
+build gave the same DEF as the working build (SHA-256 beginning ``77ba8731`` for both). The machine
+stopped 79 minutes after the run began, about 50 of them in the sign-off command, and the run has no
+verdict. The checks that had
+ended by then had passed: lock, size, placement, structure, design, bench, coverage, grid, crossings,
+equiv, lvs, electrical, parasitics, corners, slack (36 of 36) and rtl. DRC, the static IR drop, the
+clock checks, power, gate-level simulation and the mutants had not ended, so the run says nothing of
+M5.W.3 or of the drop after the change of cut pitch.
+
+The project's own checks beside it had ended: routed timing on sign-off's extraction passed (setup
++0.008 ns, hold +0.005 ns), as did the views check (worst 2.95 ps), the SLVT share (4.3% of 131,969
+cells), the floorplan check, the latency benches on the routed netlist (4 and 5 cycles), the four-state
+reset run, the scan shift and the unit netlists. The clock report failed: the port registers of ``clk``
+spread 48.2 ps at SS (364.0 to 412.2 ps, bar 35.6 ps) and 32.9 ps at FF; the clock record gives the
+cause and the fix.
+
