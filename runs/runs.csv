@@ -49,3 +49,6 @@ route-9,detailed route: macro taps and port registers moved on routed arrivals i
 route-10,detailed route: macro taps then port registers moved on routed arrivals at SS,0.015,0.0,0.005,45,0,84646,clock-report.rst
 route-11,detailed route: macro taps then port registers moved on routed arrivals at SS in two port phases,0.014,0.0,0.005,45,0,84657,clock-report.rst
 ci-869f2d6,landing check from a clean checkout of 869f2d6 (18 steps; beside a sign-off run and another flow),0.015,0.0,0.005,45,0,84646,landing-check.rst
+signoff-4,make signoff from a clean checkout of 869f2d6 on route-10 (both modes); SIGNOFF PASS,0.0164,0.0,0.0051,45,0,84646,signoff.rst
+drc-seed-2,sign-off's DRC alone with seed 2 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
+drc-seed-3,sign-off's DRC alone with seed 3 on route-11 (324 other windows); passed,,,,,0,,signoff.rst

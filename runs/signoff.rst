@@ -219,3 +219,63 @@ reset run, the scan shift and the unit netlists. The clock report failed: the po
 spread 48.2 ps at SS (364.0 to 412.2 ps, bar 35.6 ps) and 32.9 ps at FF; the clock record gives the
 cause and the fix.
 
+Fourth run (signoff-4)
+----------------------
+
+Run signoff-4 is ``make signoff`` from a clean checkout of commit 869f2d6, on 8 threads for the flow and
+6 cores for the sign-off command, with ``--record``. It built layout route-10 from the frozen RTL: the
+via stacks at a cut pitch of 0.14 um, and the macro taps and port registers moved on the routed
+arrivals (clock record). The clean build gave the DEF of the working build and of the landing check of
+the same commit (SHA-256 beginning ``3875eec6``). It wrote and checked the views, ran the sign-off
+command in both modes and the project's own checks beside it, and took 3 hours 0 minutes (14:36 to 17:36), beside the landing check
+of the same commit for its first 42 minutes and the DRC runs with two other seeds for most of its last two hours.
+``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2234 s
+   PASS  ir           2 of 2 items passed, 3434 s
+   PASS  gatesim      24 of 24 items passed, 4663 s
+   PASS  clocks       16 of 16 items passed, 8626 s
+   PASS  drc          3 of 3 items passed, 8831 s
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 249870 markers lie in 20 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=310.32 period_ns=0.71111 setup_slack_ns=0.016447 hold_slack_ns=0.005063
+   SIGNOFF PASS goldeneye_pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+================================  =========================  =========================  =========================
+Check                             signoff-1 (route-4)        signoff-2 (route-5)        signoff-4 (route-10)
+================================  =========================  =========================  =========================
+setup, SS, ``func``               +10.5 ps                   +11.7 ps                   +16.4 ps
+hold, SS / TT / FF                +15.5 / +9.3 / +4.7 ps     +16.3 / +10.1 / +5.2 ps    passed / passed / +5.1 ps
+port skew (at most 35.6 ps)       47.4 ps, failed            14.4 ps, passed            passed (clocks, 16 of 16)
+static IR drop, VDD / VSS         2.92% / 4.16%, failed      1.95% / 2.06%              2.55% / 1.89%
+DRC beyond stock blocks           M7.W.2, 6,426 markers      M5.W.3, 21,738 markers     none (249,870 markers in 20 stock rules)
+gate-level simulation             22 runs, failed            24 runs, passed            24 runs, passed
+mutants                           28 of 30, 19 of 20         28 of 30, 19 of 20         28 of 30, 19 of 20
+power at TT over the workload     309.8 mW                   310.8 mW                   310.3 mW
+================================  =========================  =========================  =========================
+
+The project's own checks in the same run all passed on route-10: the views check (every model within
+2.93 ps of the routed block at SS, TT and FF), routed timing on sign-off's extraction (setup +15 ps,
+hold +5 ps), the clock report (macros 24.1 to 72.8 ps ahead; the port registers' 37.4 ps at SS was then
+a listed miss, closed since on route-11), the SLVT share (4.6%), floorplan and chains, scan shift
+through all 16 chains, the four-state reset run, the latency benches on the unit netlists and on the
+routed netlist (4 and 5 cycles), and the netlist proof.
+
+Static IR drop. VDD reads 2.55% (17.8 mV) and VSS 1.89% (13.2 mV), against 1.95% and 2.06% on route-5.
+Each via stack from a rail to M9 has four cuts in a row where it had five, so its cut resistance is a
+quarter higher; VDD is still under the 2.7% that the grid aims at, and the 3% of the specification.
+
+DRC. No class beyond those that stock blocks break: M5.W.3, which failed signoff-2 with 21,738 markers, has none in the 324 windows, and M7.W.2 stays closed. Run drc-seed-2 (``signoff run --only drc --seed 2 -j 8``, 52 minutes) judged another
+324 windows of route-11, whose grid and cells are route-10's, and passed: no class beyond those that
+stock blocks break (250,006 markers in 20 such rules). Run drc-seed-3 (seed 3, 54 minutes) judged a third draw of 324 windows of route-11 and passed as well (250,699 markers in 21 stock rules). Together the three draws cover at most 972 of the 1,617 windows; the rest were not judged.
+
+This is the first whole sign-off run that ends SIGNOFF PASS. Sign-off's hold figure is the worst over
+both modes and all corners (+5.1 ps, at FF); the per-corner holds at SS and TT passed and are not
+restated here. The memory macros' timing and power rest on their typical-only views and stated
+figures, as the notes say, so the slack at macro pins, the power and the drop are estimates.
+
+Not run: the whole sign-off run on route-11, the layout that the checkout's head builds; a run with
+``--release``; the ``shift`` mode's clock report.
