@@ -18,20 +18,20 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-10, the clock report on sign-off's
-extraction):
+registers, is the latency that the port budgets count from (route-11, the clock report of run
+signoff-5's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   389.7 ps             243.5 ps             357.4 to 427.3 ps (38,259)
+``clk``   389.8 ps             243.6 ps             357.4 to 427.3 ps (38,259)
 ``pclk``  128.5 ps             76.0 ps              126.2 to 129.7 ps (96)
 ========  ===================  ===================  ===============================
 
-The port registers of ``clk`` lie within 37.4 ps of each other at SS (364.9 to 402.2 ps) and 27.9 ps at
-FF (2,822 registers), and none is more than 25 ps from the mean register arrival. The project aims at
-35.6 ps for the spread, and the miss at SS is listed in ``signoff/pending``. The SRAMs are clocked 24 to
-73 ps ahead of the mean register at SS.
+The port registers of ``clk`` lie within 33.7 ps of each other at SS (367.8 to 401.5 ps) and 23.8 ps at
+FF (2,822 registers), and none is more than 22.0 ps from the mean register arrival at SS (10.1 ps at
+FF). The project aims at 35.6 ps for the spread. The SRAMs are clocked 24.3 to 72.9 ps ahead of the
+mean register at SS (12.8 to 37.7 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -165,7 +165,7 @@ stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal 
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
 pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 2.55% on VDD and 1.89% on
-VSS in run signoff-4 (route-10), at the workload's power. The drops of the two levels add, so the chip's
+VSS in run signoff-5 (route-11), at the workload's power. The drops of the two levels add, so the chip's
 grid must deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the
 block at 2.7%, or 0.45% (2.8 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
 pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
@@ -246,8 +246,9 @@ FF      0 to 2.94 ps more in the model   0.45 ps     0.38 ps
 
 On route-5, in the views check of the signoff-2 run, every port group of each model lies within 2.96 ps
 of the routed block at SS, TT and FF, over the same 1,997 ports, and on route-10, in the views check of
-the signoff-4 run, within 2.93 ps at each corner (46 port groups). The views of route-11 have not been
-written or checked.
+the signoff-4 run, within 2.93 ps at each corner (46 port groups). The views of route-11, the layout
+of the signoff-5 run, were written and checked in that run: within 2.93 ps at SS, TT and FF over the same
+46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

@@ -264,4 +264,7 @@ hold repair after the moves adds 1,114 buffers on route-10 and 1,293 on route-11
 route-6 (hold-buffer record).
 
 Route-10 is the layout of the whole sign-off run signoff-4; route-11 differs from it only in the second
-port phase, and the whole sign-off run has not been made on it.
+port phase, and is the layout of the whole sign-off run signoff-5, whose clock check passed 16 of 16
+items: sign-off reads the port registers of ``clk`` at most 22.0 ps from their mean at SS, 14.5 ps at TT
+and 13.7 ps at FF (bar 35.6 ps), and the clock slew at TT at 55.7 ps (bar 60). The second phase cost
+3.7 ps of setup at SS in sign-off (+16.4 to +12.7 ps, signoff record).

@@ -103,15 +103,15 @@ five cuts at 0.114 um (before)  0.480 um     not read     M5.W.3 flags 0.48 um
 
 The member width, the pair spacing and the pitch of the pairs are unchanged, so the straps' resistance
 is too; each stack has four cuts in a row where it had five, and the cut resistance of a stack rises by
-a quarter. The whole sign-off run signoff-4 (route-10) reads the static drop with ideal supplies on the
-126 M9 pin shapes of each net:
+a quarter. The whole sign-off runs signoff-4 (route-10) and signoff-5 (route-11) read the static drop
+with ideal supplies on the 126 M9 pin shapes of each net:
 
-=====================  =====================  =====================
-Rail                   signoff-2 (route-5)    signoff-4 (route-10)
-=====================  =====================  =====================
-VDD                    1.95%                  2.55%, 17.8 mV
-VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV
-=====================  =====================  =====================
+=====================  =====================  =====================  =====================
+Rail                   signoff-2 (route-5)    signoff-4 (route-10)   signoff-5 (route-11)
+=====================  =====================  =====================  =====================
+VDD                    1.95%                  2.55%, 17.8 mV         2.55%, 17.9 mV
+VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV         1.89%, 13.2 mV
+=====================  =====================  =====================  =====================
 
 Both rails stay under the 2.7% aimed at and the specification's 3%. VDD rose by 0.6 points with the
 fewer cuts; VSS fell, for a reason that these runs do not show (the route and the hold buffers also

@@ -52,3 +52,4 @@ ci-869f2d6,landing check from a clean checkout of 869f2d6 (18 steps; beside a si
 signoff-4,make signoff from a clean checkout of 869f2d6 on route-10 (both modes); SIGNOFF PASS,0.0164,0.0,0.0051,45,0,84646,signoff.rst
 drc-seed-2,sign-off's DRC alone with seed 2 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
 drc-seed-3,sign-off's DRC alone with seed 3 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
+signoff-5,make signoff from a clean checkout of 36842f1 on route-11 (both modes); SIGNOFF PASS,0.0127,0.0,0.0051,45,0,84657,signoff.rst

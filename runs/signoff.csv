@@ -1,7 +1,7 @@
 name,figure,value
 goldeneye_pwe,bench_cycles,3939
 goldeneye_pwe,bench_gbps_each_way,248.4
-goldeneye_pwe,cell_area_um2,21505.2
+goldeneye_pwe,cell_area_um2,21516.4
 goldeneye_pwe,core_area_um2,147605
 goldeneye_pwe,die_area_um2,153811
 goldeneye_pwe,excepted_endpoints,13846
@@ -9,8 +9,8 @@ goldeneye_pwe,exceptions,17
 goldeneye_pwe,hold_slack_ns,0.005063
 goldeneye_pwe,max_delays_ns,10.711
 goldeneye_pwe,period_ns,0.711111
-goldeneye_pwe,power_mw,310.319
-goldeneye_pwe,setup_slack_ns,0.016447
+goldeneye_pwe,power_mw,310.361
+goldeneye_pwe,setup_slack_ns,0.012681
 goldeneye_pwe,synth_cells,93638
 goldeneye_pwe,timed_endpoints,163267
-goldeneye_pwe,wire_length_um,1.55401e+06
+goldeneye_pwe,wire_length_um,1.55451e+06

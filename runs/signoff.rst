@@ -277,5 +277,67 @@ both modes and all corners (+5.1 ps, at FF); the per-corner holds at SS and TT p
 restated here. The memory macros' timing and power rest on their typical-only views and stated
 figures, as the notes say, so the slack at macro pins, the power and the drop are estimates.
 
-Not run: the whole sign-off run on route-11, the layout that the checkout's head builds; a run with
+Not run in signoff-4: the whole sign-off run on route-11 (done in signoff-5 below); a run with
 ``--release``; the ``shift`` mode's clock report.
+
+Fifth run (signoff-5)
+---------------------
+
+Run signoff-5 is ``make signoff`` from a clean checkout of commit 36842f1, the checkout's head at the
+time, on 8 threads for the flow and 6 cores for the sign-off command, with ``--record``. Beside it ran, for about 35 minutes on 8 threads,
+a rerun of the route stage in the working build and the read-path report on it. It built layout route-11
+from the frozen RTL: route-10 with a second phase of the routed port-register moves (clock record). The
+clean build's DEF has the SHA-256 of the working build's route-11 (beginning ``19ef9852``). It wrote and
+checked the views, ran the sign-off command in both modes and the project's own checks beside it, and
+took 2 hours 52 minutes (18:25 to 21:18). ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1636 s
+   PASS  ir           2 of 2 items passed, 3740 s
+   PASS  gatesim      24 of 24 items passed, 4448 s
+   PASS  mutants      2 of 2 items passed, 7132 s
+   PASS  clocks       16 of 16 items passed, 7338 s
+   PASS  drc          3 of 3 items passed, 8025 s
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 250640 markers lie in 20 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=310.36 period_ns=0.71111 setup_slack_ns=0.012681 hold_slack_ns=0.005063
+   SIGNOFF PASS goldeneye_pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+================================  =========================  =========================
+Check                             signoff-4 (route-10)       signoff-5 (route-11)
+================================  =========================  =========================
+setup, SS, ``func``               +16.4 ps                   +12.7 ps
+hold, SS / TT / FF                passed / passed / +5.1 ps  +12.7 / +10.6 / +5.1 ps
+port skew, most from the mean     passed                     22.0 ps at SS, 14.5 at TT,
+(at most 35.6 ps)                                            13.7 at FF
+clock slew at TT (at most 60 ps)  passed                     55.7 ps
+static IR drop, VDD / VSS         2.55% / 1.89%              2.55% (17.9 mV) / 1.89% (13.2 mV)
+DRC beyond stock blocks           none (249,870 markers)     none (250,640 markers in 20 stock
+                                                             rules)
+gate-level simulation             24 runs, passed            24 runs, passed
+mutants                           28 of 30, 19 of 20         28 of 30, 19 of 20 (survivors 18,
+                                                             25, 107)
+power at TT over the workload     310.3 mW                   310.4 mW
+cell area                         21,505 um2                 21,516 um2
+================================  =========================  =========================
+
+The project's own steps of the same run all passed on route-11: the views check (every model within
+2.93 ps of the routed block at SS, TT and FF, 46 port groups), routed timing on sign-off's extraction
+(hold +5 ps at FF), the clock report (port registers 33.7 ps at SS and 23.8 ps at FF; macros 24.3 to
+72.9 ps ahead, median 47.6), the SLVT share (4.6% of 132,951 cells), floorplan and chains, scan shift
+through all 16 chains, the four-state reset run, the latency benches on the unit netlists and on the
+routed netlist (4 and 5 cycles), and the netlist proof.
+
+What the second port phase cost. Setup at SS fell by 3.7 ps, from +16.4 to +12.7 ps; the worst path is
+now an input port, ``tm_in_tdata[29]`` into ``u_tm_in_skid.out_data[88]``, and route-11 differs from
+route-10 only in the second phase of port-register moves and the hold repair after it. Hold at FF is
+unchanged at +5.1 ps, and the port skew that the phase was made for fell from 37.4 to 33.7 ps in the
+project's clock report.
+
+The memory macros' timing and power rest on their typical-only views and stated figures, so the slack at
+macro pins, the power and the drop are estimates, as in the earlier runs.
+
+Not run in signoff-5: the ``shift`` mode's clock report; DRC on the windows that none of the three draws on
+route-11 judged (at least 645 of the 1,617).
