@@ -53,3 +53,4 @@ signoff-4,make signoff from a clean checkout of 869f2d6 on route-10 (both modes)
 drc-seed-2,sign-off's DRC alone with seed 2 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
 drc-seed-3,sign-off's DRC alone with seed 3 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
 signoff-5,make signoff from a clean checkout of 36842f1 on route-11 (both modes); SIGNOFF PASS,0.0127,0.0,0.0051,45,0,84657,signoff.rst
+release-1,signoff run --release on a checkout of 85ad09f (route-11; build of signoff-5's clean checkout); SIGNOFF PASS and tag v1.0,0.0127,0.0,0.0051,45,0,84657,signoff.rst

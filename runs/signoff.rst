@@ -341,3 +341,30 @@ macro pins, the power and the drop are estimates, as in the earlier runs.
 
 Not run in signoff-5: the ``shift`` mode's clock report; DRC on the windows that none of the three draws on
 route-11 judged (at least 645 of the 1,617).
+
+Release run (release-1) and release 1.0
+----------------------------------------
+
+Run release-1 is ``signoff run signoff/goldeneye_pwe.toml --release -j 12`` on commit 85ad09f, which
+adds signoff-5's record and documents to 36842f1 and changes no input of the flow. It ran in signoff-5's
+clean checkout, brought forward to 85ad09f, where ``make final views`` first found every stage's inputs
+unchanged; it judged that checkout's route-11. A release applies the release bars, with nothing open
+allowed, and compares the run's figures with ``runs/signoff.csv`` (signoff-5's record). It took 1 hour
+38 minutes (21:20 to 22:58) with nothing else running, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1277 s
+   PASS  gatesim      24 of 24 items passed, 1662 s
+   PASS  mutants      2 of 2 items passed, 2210 s
+   PASS  ir           2 of 2 items passed, 2795 s
+   PASS  drc          3 of 3 items passed, 3477 s
+   PASS  clocks       16 of 16 items passed, 5879 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=310.36 period_ns=0.71111 setup_slack_ns=0.012681 hold_slack_ns=0.005063
+   SIGNOFF PASS goldeneye_pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-5's. Commit 85ad09f carries the tag ``v1.0``: release 1.0 is layout route-11
+from the frozen RTL, signed off by signoff-5 (``make signoff`` from a clean checkout, with the project's
+own steps) and release-1. The project's own steps were not run again in release-1; they ran in
+signoff-5 on the same flow inputs.
