@@ -22,6 +22,10 @@ step final make final
 step route make check-route
 step slvt make check-slvt
 
+# the routed timing and the clock report both read the extraction: it is made once here, since two makes
+# that both run the stage write the same SPEF, and one can read it while the other writes it
+step extract make extract
+
 start routed-slack make check-routed-slack
 start equivalence make equivalence
 start clocks make check-clocks
