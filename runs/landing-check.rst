@@ -106,3 +106,29 @@ check takes alone. The clean build reproduced route-10: its DEF has the same SHA
    pass port-skew-clk-slow: listed in signoff/pending: skew 37.4 ps over 2822 port registers (364.9 to 402.2 ps), bar 35.6 ps
    18 passed, 0 failed
 
+
+Sixth and seventh runs
+----------------------
+
+Both ran alone on the machine, on a fresh clone with an empty ``HOME``, on 8 threads.
+
+At commit 2b51385 (the records of release 1.0 on top of the tagged commit) the landing check failed one
+step of 18 in 37.0 minutes: the routed timing check stopped on a syntax error in the routed SPEF (STA-1670
+at line 5,965,862). The routed timing check and the clock report were started side by side, and each
+ran the extraction stage and wrote the same SPEF, so one read a file that the other was still writing;
+the clock report passed. The earlier landing checks passed with the same race. The tagged commit
+85ad09f has it too; it touches only the landing check, not the flow, the layout or sign-off, which runs
+its steps one after another.
+
+At commit 8158f5f the extraction is a step of its own before the routed checks start
+(``scripts/ci.sh``). The landing check passed 19 of 19 steps in 39.7 minutes, and its clean build
+reproduced route-11 (DEF SHA-256 beginning ``19ef9852``):
+
+.. code-block:: text
+
+   pass slack: worst setup slack +0.022 ns after placement, slow corner, functional mode
+   pass slack: worst setup slack +0.014 ns after routing, slow corner, sign-off's extraction, functional mode
+   pass slack: worst hold slack +0.005 ns after routing, fast corner, sign-off's extraction, functional mode
+   pass route: the router left no violation
+   pass port-skew-clk-slow: skew 33.7 ps over 2822 port registers (367.8 to 401.5 ps), bar 35.6 ps
+   19 passed, 0 failed
