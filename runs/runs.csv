@@ -54,5 +54,5 @@ drc-seed-2,sign-off's DRC alone with seed 2 on route-11 (324 other windows); pas
 drc-seed-3,sign-off's DRC alone with seed 3 on route-11 (324 other windows); passed,,,,,0,,signoff.rst
 signoff-5,make signoff from a clean checkout of 36842f1 on route-11 (both modes); SIGNOFF PASS,0.0127,0.0,0.0051,45,0,84657,signoff.rst
 release-1,signoff run --release on a checkout of 85ad09f (route-11; build of signoff-5's clean checkout); SIGNOFF PASS and tag v1.0,0.0127,0.0,0.0051,45,0,84657,signoff.rst
-ci-2b51385,landing check from a clean checkout of 2b51385 alone (18 steps); failed routed timing on a SPEF being written,0.022,,,45,0,,landing-check.rst
+ci-2b51385,landing check from a clean checkout of 2b51385 alone (18 steps); failed routed timing on a SPEF being written,,,,45,0,,landing-check.rst
 ci-8158f5f,landing check from a clean checkout of 8158f5f alone (19 steps; extraction once); passed,0.014,0.0,0.005,45,0,84657,landing-check.rst
