@@ -117,11 +117,8 @@ foreach column $columns {
 }
 
 # A rail that ends at a macro is fed from one side only, so a span of rows wider than two pitches gets a
-# pair inside each end, with both members over the rows. The pair keeps 3 um off the end, as off the die's
-# sides: a pair 0.5 um from the end ran down the whole face of the macro there, and where that face holds the
-# macro's pins (the slot column, the transmit contexts, template 2) the stacks left the pins' wires a gcell
-# column of one free track, which global route overfilled.
-set inset [expr {$pair_width / 2.0 + 3.0}]
+# pair just inside each end, with both members over the rows.
+set inset [expr {$pair_width / 2.0 + 0.5}]
 set end_pairs {}
 foreach span $spans {
   lassign $span x0 x1
