@@ -100,5 +100,146 @@ under the south macros runs to the kept capacity rather than a new cause. Route-
 0.57-um strip at y 0 to 0.57 um under the south buffer macros (M2 10, M3 21, M4 6, M5 15, M6 4, M7 18),
 every one with free tracks. Detailed routing started with them and left no violation on either layout.
 The miss stays listed: the three attempts above (the M6 reserve, which is kept, region adjustments and a
-blockage on the strip) did not remove it, and the fourth, raising the south macro row, is not made.
+blockage on the strip) did not remove it, and the fourth, raising the south macro row, was made and
+taken back (next section).
 
+Fourth attempt: a band of wires under the south macros (route-12, taken back)
+-----------------------------------------------------------------------------
+
+Route-11's global route kept 45 gcell edges over the adjusted capacity, from the congestion report of the
+stage's last incremental route:
+
+==============================================================================  =====  ===============
+place                                                                           edges  direction
+==============================================================================  =====  ===============
+foot of the second buffer channel, x 353.4 to 367.1 um, y 9.7 to 12.0 um        22     21 across y,
+                                                                                       1 across x
+foot of the third buffer channel, x 412.7 to 415.0 um, y 10.8 to 12.0 um        3      across y
+the 0.57-um margin under the south macros (x 163.6, 196.7, 353.4, 367.7, 415.5  9      across x
+um) and the gcells over bank 2's east face and bank 3's west face above it
+encap header cluster, x 157.9 to 190.4 um, y 87.2 to 108.3 um                   4      both
+notch corner, x 287.9 to 289.6 um, y 173.3 to 175.6 um                          3      across x
+south-west, x 35.9 and 45.6 um, y 25.7 to 31.4 um                               3      across y
+==============================================================================  =====  ===============
+
+The report lists 44 gcells for the 45 edges.
+
+The nets on these edges were read for a sample (ten of them, from route-11's database): the ``tm_in``
+data from the pins under the encap, and on the margin and in the channel's foot the banks' capture
+registers (banks 1, 2 and 4), the multiplexer gates and scan links they drive, and the entries of the
+reader's queue. The margin was the only place where M2 and M4 run east and west under the buffer, and
+these nets went down the channels to it rather than up to M6 over the macros. Every global route from
+route-4 on had its overflow there. The fourth attempt is the one left untried above: commit 5accdcb
+raised the south macros over a band that carries wires alone (``flow/macros.tcl``), 3.0 um under the
+buffer and the slot column and 4.3 um under the encap, on multiples of the M4 pitch that keep a
+macro's lower edge at least 0.036 um above a row's edge. The band is under 14 um, so the floorplan
+blocked it for cells, as every such gap. Commit cc6ed9a took the change back, for the reasons below
+the trials.
+
+The raise was chosen from trial runs to the end of the global-route stage, each from the same netlist
+with 8 threads, alongside one another. The count is the stage's last (after its repairs); the places
+name where the edges lay.
+
+=======  ==========================================================  =====  ============================================
+trial    change against route-11's flow                              edges  where (x, y in um)
+=======  ==========================================================  =====  ============================================
+gr-12a   all south macros 2.16 um up                                 4      band under bank 1's west end and bank 2's
+                                                                            east end (320.3, 0; 353.4, 1.1), encap
+                                                                            header cluster, slot column's face
+gr-12b   all south macros 4.32 um up                                 4      encap header cluster, under the MAC table
+                                                                            (205.2 and 217.7, 148), 99.2, 12.5
+gr-12c   gr-12a with 100 congestion rounds                           4      as gr-12a: the router stops after 26 rounds
+gr-12d   gr-12b with 100 congestion rounds                           4      as gr-12b: the router stops after 24 rounds
+gr-12e   gr-12b, and a route from scratch after the stage's repairs  9      under the MAC table (3), beside the
+                                                                            receive contexts (2), encap header
+                                                                            cluster, transmit contexts' face, 99.2,
+                                                                            12.5 and 271.3, 151.1
+gr-12f   gr-12e with cells at 40% over the templates                 11     notch corner and the gap's west end (6),
+                                                                            MAC table channel at x 188.7 (4), under
+                                                                            the MAC table
+gr-12g   gr-12b with cells at 40% over the templates                 5      notch corner, under the MAC table
+gr-12h   buffer 3.312 um up, encap 4.32 um up, 40% over templates    2      faces of transmit contexts 0 and 1 and of
+                                                                            the slot column
+gr-12i   buffer and encap 3.312 um up, 40% over templates            7      notch corner (3), the upper edge of the
+                                                                            40% area (157.9, 115.7), under the MAC
+                                                                            table, foot of the second buffer channel,
+                                                                            template 2's face
+gr-12j   buffer 3.024 um up, encap 4.32 um up, 40% over templates    2      band under bank 5 (415.0, 2.9), slot
+                                                                            column's face
+gr-12k   gr-12h, M9 end pairs 3 um inside a row's end                6      notch corner and the gap's west end (4),
+                                                                            east of the receive contexts (239.4, 173.9)
+gr-12l   gr-12j, M9 end pairs 3 um inside a row's end                3      bank 2's east face (2), the receive
+                                                                            contexts' face (236.6, 199.5)
+gr-12m   gr-12k, and a route from scratch after the repairs          8      x 289.6 from y 160.7 to 175.0 (3), x 45.6
+                                                                            (2), MAC table channel at x 188.7 (2)
+gr-12n   gr-12l, no M9 pair within 3 um of a macro's pin face        5      notch corner (4), the receive contexts'
+                                                                            face (235.4, 172.7)
+gr-12o   gr-12n with the buffer 3.168 um up                          3      notch corner, 180.1, 136.8 and 249.7,
+                                                                            176.1
+=======  ==========================================================  =====  ============================================
+
+A congestion report lists a gcell once, so a few of its gcells hold two of the edges counted.
+
+What the trials show:
+
+* The band takes the margin's and the channel feet's edges away at every height tried, but under
+  about 3 um under the buffer it still overfills by a track in places (two edges at 2.16 um in
+  gr-12a; one at 3.024 um in gr-12j and none in gr-12l and gr-12n). Each micron of it narrows the gap
+  between the buffer's upper banks and the notch (7.2 um less the raise), whose west end, where the
+  ``net_out`` wires from the notch's edge leave it, held edges in trials at every buffer height from
+  3.024 to 4.32 um. The buffer therefore took 3.0 um; the encap, which has room above it, 4.3 um.
+* The encap header cluster, over the three templates where their channels end, held edges in every
+  route from route-4 on and in gr-12a, gr-12b and gr-12e. Cells there were held to 40% for 25 um above
+  the templates (a partial placement blockage); no trial with it had an edge inside that area, and
+  gr-12i had one at its upper edge.
+* An M9 pair 0.5 um inside a row's end runs down the whole face of the macro there, and where that
+  face holds the macro's pins (the slot column, transmit contexts 0 and 1, template 2), its stacks
+  leave a gcell column of one free track beside the pins (gr-12a, gr-12h, gr-12i, gr-12j). With the end
+  pairs 3 um inside the row's end (``flow/pdn.tcl`` of 5accdcb), as the pairs keep off the die's
+  sides, no later trial had an edge at those faces. Beside the receive contexts' face, where the pair
+  over transmit contexts 2 and 3 stands 0.5 um off it and an end pair 3.2 um, edges stayed (gr-12k,
+  gr-12l, gr-12n). A wider rule, no pair within 3 um of any pin face (gr-12n, gr-12o), did not lower
+  the count and moves more of the grid, so it was not taken.
+* More congestion rounds change nothing, and a route from scratch after the repairs ends with more
+  edges than the incremental updates. A change of placement moves the last few edges from place to
+  place, with counts from 2 to 11 among like trials, so the trials tell apart the classes of edges
+  that recur, not one count from the next.
+
+Route-12 is the flow of gr-12l run to the end, ``make final views`` on commit 5accdcb (the same
+netlist, 8 threads, 37.5 minutes), with the routed checks of the flow on it (``make check-clocks``,
+``make check-routed-slack``). Its global route ends as gr-12l's did:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+==============================================  =========================  =========================
+figure                                          route-11                   route-12
+==============================================  =========================  =========================
+edges over global route's adjusted capacity     45                         3
+router violations                               0                          0
+routed setup at SS, sign-off's extraction       +14 ps                     -14 ps (fails)
+routed hold at FF, sign-off's extraction        +5 ps                      +8 ps
+port registers of ``clk``, spread at SS / FF    33.7 / 23.8 ps             51.5 / 35.3 ps (bar 35.6)
+macros ahead of the mean register at SS         24.3 to 72.9 ps            19.5 to 94.2 ps (bar 20 to 80)
+hold buffers                                    6,227                      8,368
+==============================================  =========================  =========================
+
+The three edges left are two over bank 2's east face at its lowest pins (x 353.4 um, y 5.7 and 8.6
+um), where the gcells lie mostly over the macro and only M6 runs across, and one beside the receive
+contexts' pin face (x 236.6 um, y 199.5 um), under the pair over transmit contexts 2 and 3, each one
+track over the kept capacity with free tracks. The band removed the cause on the margin, and what was
+left lay at the level by which a change of placement moves the count.
+
+The layout as a whole was worse. Its placement gave the clock tree builder other clusters: hold repair
+behind the tree met 1,993 ends that missed hold (1,540 on route-11) and added 5,282 buffers (4,102),
+and the routed moves of the clock found no tree net within their 30-um reach that would bring the
+``net_in`` skid registers forward from 427 ps or the access skid registers back from 376 ps, so the
+spread of the port registers stayed at 51.5 ps. The worst setup paths run from ``tm_in_tdata`` and
+``net_in_tdata`` into their skid registers; the worst, from ``tm_in_tdata[92]``, carries two hold
+buffers of about 40 ps each, one added behind the tree and one at global route (the path read by hand
+on the flow's own extraction). Route-11's
+tree and moves are tuned to route-11's placement, and a new floorplan takes them anew. The flow of
+route-11 is therefore kept, and no new sign-off run was made; the miss stays listed. Taking the band
+needs the clock moves to reach the new tree's late and early groups (a wider reach or a move of a
+leaf's driver) and, after that, a new sign-off and release.

@@ -56,3 +56,19 @@ signoff-5,make signoff from a clean checkout of 36842f1 on route-11 (both modes)
 release-1,signoff run --release on a checkout of 85ad09f (route-11; build of signoff-5's clean checkout); SIGNOFF PASS and tag v1.0,0.0127,0.0,0.0051,45,0,84657,signoff.rst
 ci-2b51385,landing check from a clean checkout of 2b51385 alone (18 steps); failed routed timing on a SPEF being written,,,,45,0,,landing-check.rst
 ci-8158f5f,landing check from a clean checkout of 8158f5f alone (19 steps; extraction once); passed,0.014,0.0,0.005,45,0,84657,landing-check.rst
+gr-12a,global route (trial): all south macros 2.16 um up,,,,4,,,global-route.rst
+gr-12b,global route (trial): all south macros 4.32 um up,,,,4,,,global-route.rst
+gr-12c,global route (trial): gr-12a with 100 congestion rounds,,,,4,,,global-route.rst
+gr-12d,global route (trial): gr-12b with 100 congestion rounds,,,,4,,,global-route.rst
+gr-12e,global route (trial): gr-12b and a route from scratch after the repairs,,,,9,,,global-route.rst
+gr-12f,global route (trial): gr-12e with cells at 40% over the templates,,,,11,,,global-route.rst
+gr-12g,global route (trial): gr-12b with cells at 40% over the templates,,,,5,,,global-route.rst
+gr-12h,global route (trial): buffer 3.312 um up and encap 4.32 um up; 40% over the templates,,,,2,,,global-route.rst
+gr-12i,global route (trial): buffer and encap 3.312 um up; 40% over the templates,,,,7,,,global-route.rst
+gr-12j,global route (trial): buffer 3.024 um up and encap 4.32 um up; 40% over the templates,,,,2,,,global-route.rst
+gr-12k,global route (trial): gr-12h with M9 end pairs 3 um inside a row's end,,,,6,,,global-route.rst
+gr-12l,global route (trial): gr-12j with M9 end pairs 3 um inside a row's end,,,,3,,,global-route.rst
+gr-12m,global route (trial): gr-12k and a route from scratch after the repairs,,,,8,,,global-route.rst
+gr-12n,global route (trial): gr-12l with no M9 pair within 3 um of a pin face,,,,5,,,global-route.rst
+gr-12o,global route (trial): gr-12n with the buffer 3.168 um up,,,,3,,,global-route.rst
+route-12,detailed route (trial; taken back): south macros over a band of wires (5accdcb); port spread 51.5 ps and macro advance to 94.2 ps,-0.014,,0.008,3,0,,global-route.rst
