@@ -240,6 +240,31 @@ spread of the port registers stayed at 51.5 ps. The worst setup paths run from `
 buffers of about 40 ps each, one added behind the tree and one at global route (the path read by hand
 on the flow's own extraction). Route-11's
 tree and moves are tuned to route-11's placement, and a new floorplan takes them anew. The flow of
-route-11 is therefore kept, and no new sign-off run was made; the miss stays listed. Taking the band
-needs the clock moves to reach the new tree's late and early groups (a wider reach or a move of a
-leaf's driver) and, after that, a new sign-off and release.
+route-11 is therefore kept, and no new sign-off run was made; the miss stays listed.
+
+Three more layouts were run to the end with the same routed checks, alongside one another at 8 threads
+each: the flows of gr-12h and gr-12j (route-12h, route-12j), and route-12 with the port moves' reach
+widened from 30 to 40 um and up to four new pins a tree net (route-12r), the settings that had left no
+register more than 9 ps off in a model on route-8's arrivals.
+
+==============================================  ===========  ===========  ===========  ===========
+figure                                          route-12     route-12h    route-12j    route-12r
+==============================================  ===========  ===========  ===========  ===========
+edges over global route's adjusted capacity     3            2            2            3
+router violations                               0            0            0            0
+routed setup at SS, sign-off's extraction       -14 ps       -12 ps       +8 ps        -17 ps
+routed hold at FF, sign-off's extraction        +8 ps        not run      +7 ps        not run
+port registers of ``clk``, spread at SS / FF    51.5 / 35.3  40.6 / 32.1  50.7 / 40.5  54.3 / 42.8
+macros ahead of the mean register at SS (ps)    19.5 to      34.0 to      28.5 to      14.9 to
+                                                94.2         71.9         79.2         94.7
+hold buffers                                    8,368        8,164        6,789        9,293
+==============================================  ===========  ===========  ===========  ===========
+
+The routed hold check runs after the setup check in the same step, and did not run where setup failed.
+None of the four meets the port registers' bar of 35.6 ps at SS, which route-11 meets at 33.7 ps, and
+each still starts detailed routing with two or three edges over the kept capacity. The wider reach moved
+more registers (876 and 529 in its two port phases, against 483 and 314) and left the spread wider, with
+more hold buffers: the late and early groups of the new trees are whole regions of the tree, which moves
+of single registers between nearby leaves do not mend. Taking the band needs the clock tree itself
+balanced for the new placement (the port registers' groups, or the drivers of their leaves), and then a
+new sign-off and release.

@@ -72,3 +72,6 @@ gr-12m,global route (trial): gr-12k and a route from scratch after the repairs,,
 gr-12n,global route (trial): gr-12l with no M9 pair within 3 um of a pin face,,,,5,,,global-route.rst
 gr-12o,global route (trial): gr-12n with the buffer 3.168 um up,,,,3,,,global-route.rst
 route-12,detailed route (trial; taken back): south macros over a band of wires (5accdcb); port spread 51.5 ps and macro advance to 94.2 ps,-0.014,,0.008,3,0,,global-route.rst
+route-12h,detailed route (trial; not taken): the flow of gr-12h to the end; port spread 40.6 ps,-0.012,,,2,0,,global-route.rst
+route-12j,detailed route (trial; not taken): the flow of gr-12j to the end; port spread 50.7 ps,0.008,,0.007,2,0,,global-route.rst
+route-12r,detailed route (trial; not taken): route-12 with the port moves' reach 40 um and 4 pins a net; port spread 54.3 ps,-0.017,,,3,0,,global-route.rst
