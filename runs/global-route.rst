@@ -265,6 +265,9 @@ None of the four meets the port registers' bar of 35.6 ps at SS, which route-11 
 each still starts detailed routing with two or three edges over the kept capacity. The wider reach moved
 more registers (876 and 529 in its two port phases, against 483 and 314) and left the spread wider, with
 more hold buffers: the late and early groups of the new trees are whole regions of the tree, which moves
-of single registers between nearby leaves do not mend. Taking the band needs the clock tree itself
+of single registers between nearby leaves do not mend. In all four the earliest port registers are the
+access input's skid registers on the west edge, where the clock pin is, and the latest the network
+input's output registers on the notch's vertical edge, at the far end of the tree (route-11's extremes
+were the network input's skid registers and the pseudowire output's registers). Taking the band needs the clock tree itself
 balanced for the new placement (the port registers' groups, or the drivers of their leaves), and then a
 new sign-off and release.
