@@ -65,9 +65,8 @@ M6 tracks, after the   2,139,330                   2,825,461
 reserve
 =====================  ==========================  ===============================
 
-.. code-block:: text
-
-   [INFO GRT-9010] 47 gcell edges exceed the adjusted capacity by 47 tracks; all have free tracks.
+The router's log reports 47 gcell edges over the adjusted capacity by 47 tracks, each with free
+tracks.
 
 The 47 edges left lie at macro corners on the strip, under the M9 pairs over the macros (where the
 stacks from the macros' supply pins leave 4 tracks), and at pin access in the second buffer channel, on
@@ -90,9 +89,8 @@ edges short of tracks       0                           0                       
 router violations           0                           0                           0
 ==========================  ==========================  ==========================  ==========================
 
-.. code-block:: text
-
-   [INFO GRT-9010] 45 gcell edges exceed the adjusted capacity by 45 tracks; all have free tracks.
+The router's log reports 45 gcell edges over the adjusted capacity by 45 tracks, each with free
+tracks.
 
 Route-6 and route-7 differ only in the clock tree's port-register moves (clock report). The count moves by
 some tens of edges between layouts that change no macro, pin or grid, so it measures how close the strip
@@ -209,9 +207,8 @@ Route-12 is the flow of gr-12l run to the end, ``make final views`` on commit 5a
 netlist, 8 threads, 37.5 minutes), with the routed checks of the flow on it (``make check-clocks``,
 ``make check-routed-slack``). Its global route ends as gr-12l's did:
 
-.. code-block:: text
-
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+The router's log reports 3 gcell edges over the adjusted capacity by 3 tracks, each with free
+tracks.
 
 ==============================================  =========================  =========================
 figure                                          route-11                   route-12
