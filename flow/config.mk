@@ -40,11 +40,13 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree
-# The tree is built of LVT buffers. The tree builder took RVT ones by itself, whose 510 to 550 ps of latency
+# The tool settings bound the tree's skew (tools/tools.mk), so that the tree is balanced rather than skewed
+# for timing; skewed, its port registers fell into early and late regions that the routed moves could not
+# join. The tree is built of LVT buffers. The tree builder took RVT ones by itself, whose 510 to 550 ps of latency
 # at the slow corner left 60 to 115 ps of hold to mend at input ports and scan inputs (14,000 buffers).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L
+  -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
 # Hold is repaired before routing to 1 ps under zero, since at zero the repair also pads every end that meets
 # narrowly (5,700 buffers at global route for a few missed ends). The routed design is repaired to zero on
 # extracted wires (route_repair.tcl).

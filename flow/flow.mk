@@ -84,7 +84,8 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_macros.tcl flow/cts_repair.tcl \
-	  flow/port_registers.tcl flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS) $(TIMER_TCL),\
+	  flow/port_registers.tcl flow/scan_restitch.tcl flow/scan_units.tcl $(FLOW_CONSTRAINTS) $(TIMER_TCL) \
+	  tools/tools.mk,\
 	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts

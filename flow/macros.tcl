@@ -6,6 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 set channel 14.04
 set track 0.048
 
+# The south macros stand above a band of wires along the south edge. Flush with the edge, they left only the
+# 0.57-um margin under them, and the east-west wires of the buffer's channels and the wires of the pins under
+# the encap crowded it: global route of route-11 kept 45 gcell edges over its adjusted capacity there and at
+# the feet of the channels. The band is under 14 um, so it is blocked for cells and carries wires alone.
+# Under the buffer it is the lower one: below about 3 um it still overfilled in trials, and each micron
+# more narrows the gap under the notch that the network output's wires cross. Both raises are multiples of
+# the 0.048-um M4 pitch, and leave a macro's lower edge at least 0.036 um over a row's edge.
+set buffer_band 3.024
+set encap_band 4.32
+
 # Macros stacked in a column stand 0.288 um apart. Abutted, the wire to an upper macro's lowest pin, 0.048 um
 # over its edge, came within M4 spacing of the obstruction of the macro below.
 set stack_gap 0.288
@@ -94,7 +104,7 @@ set bank [find_macro u_reorder.u_buffer.g_bank\[0\].u_sram_lo.u_macro]
 set bank_width [width $bank]
 set bank_height [height $bank]
 set buffer_x [expr {$right - 4 * (2 * $bank_width + $channel)}]
-set buffer_y [track_above $bottom]
+set buffer_y [track_above [expr {$bottom + $buffer_band}]]
 if {$buffer_y + 2 * $bank_height + $stack_gap > $notch_y} {
   error "macros: the buffer columns ([expr {2 * $bank_height}] um) do not fit under the notch; rearrange the buffer"
 }
@@ -125,7 +135,7 @@ set slot_x [expr {$buffer_x - [width [dict get $macros [lindex $slots 0]]]}]
 set template [find_macro u_encap.g_template\[0\].u_sram.u_macro]
 set column [width $template]
 set x [expr {$slot_x - 2 * $channel - $column}]
-set y [track_above $bottom]
+set y [track_above [expr {$bottom + $encap_band}]]
 set context_height [height [find_macro u_encap.g_tx_context\[0\].u_sram.u_macro]]
 put [find_macro u_encap.g_tx_context\[2\].u_sram.u_macro] $x $y MY
 put [find_macro u_encap.g_tx_context\[3\].u_sram.u_macro] $x [expr {$y + $context_height + $stack_gap}] MY
@@ -213,3 +223,19 @@ foreach box $boxes {
     }
   }
 }
+
+# The encap's header, shifter and template read logic gathers over the three templates, where their channels
+# end: every global route from route-4 to route-11 kept gcell edges over capacity there (x 128 to 190 um,
+# y 84 to 115 um on route-4). Cells over the templates, for 25 um above them, fill at most 40% of the area.
+set template_tops {}
+set template_left $right
+set template_right $left
+foreach index {0 1 2} {
+  set box [[find_macro u_encap.g_template\[$index\].u_sram.u_macro] getBBox]
+  set template_left [expr {min($template_left, [$box xMin] / double($dbu))}]
+  set template_right [expr {max($template_right, [$box xMax] / double($dbu))}]
+  lappend template_tops [expr {[$box yMax] / double($dbu)}]
+}
+set template_top [tcl::mathfunc::max {*}$template_tops]
+create_blockage -region [list $template_left $template_top $template_right [expr {$template_top + 25.0}]] \
+  -max_density 40
