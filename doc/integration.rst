@@ -18,20 +18,21 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-11, the clock report of run
-signoff-5's steps, on the wires extracted as sign-off extracts them):
+registers, is the latency that the port budgets count from (route-13, the clock report of run
+signoff-6's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   389.8 ps             243.6 ps             357.4 to 427.3 ps (38,259)
-``pclk``  128.5 ps             76.0 ps              126.2 to 129.7 ps (96)
+``clk``   444.1 ps             278.0 ps             431.3 to 470.0 ps (38,259)
+``pclk``  128.1 ps             75.1 ps              126.8 to 128.8 ps (96)
 ========  ===================  ===================  ===============================
 
-The port registers of ``clk`` lie within 33.7 ps of each other at SS (367.8 to 401.5 ps) and 23.8 ps at
-FF (2,822 registers), and none is more than 22.0 ps from the mean register arrival at SS (10.1 ps at
-FF). The project aims at 35.6 ps for the spread. The SRAMs are clocked 24.3 to 72.9 ps ahead of the
-mean register at SS (12.8 to 37.7 ps at FF).
+The ``clk`` tree is built balanced, so its insertion delay is 54 ps longer at SS than on the layout of
+release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 26.2 ps of each other at SS
+(436.4 to 462.6 ps) and 20.5 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
+signoff-6). The project aims at 35.6 ps for the
+spread. The SRAMs are clocked 25.9 to 67.5 ps ahead of the mean register at SS (14.0 to 42.6 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -164,10 +165,10 @@ the rows. The chip grid connects to them from above. Signals use M1 to M7 only. 
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
-pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 2.55% on VDD and 1.89% on
-VSS in run signoff-5 (route-11), at the workload's power. The drops of the two levels add, so the chip's
+pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 1.55% on VDD and 1.86% on
+VSS in run signoff-6 (route-13), at the workload's power. The drops of the two levels add, so the chip's
 grid must deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the
-block at 2.7%, or 0.45% (2.8 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
+block at 2.7%, or 1.14% (7.2 mV) on VSS against the measured figures. The chip feeds the M9 pairs from above through the
 pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
 static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 
@@ -248,7 +249,8 @@ On route-5, in the views check of the signoff-2 run, every port group of each mo
 of the routed block at SS, TT and FF, over the same 1,997 ports, and on route-10, in the views check of
 the signoff-4 run, within 2.93 ps at each corner (46 port groups). The views of route-11, the layout
 of the signoff-5 run, were written and checked in that run: within 2.93 ps at SS, TT and FF over the same
-46 port groups.
+46 port groups. The views of route-13, the layout of the signoff-6 run, were written and checked in that
+run: within 2.83 ps at SS, 2.85 ps at TT and 2.90 ps at FF over the same 46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

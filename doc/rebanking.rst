@@ -34,19 +34,21 @@ Read path
 
 A read takes four cycles from request to data: the request is registered, the two macros of the bank
 are read, their words are captured in registers in the channel beside them, and the 8:1 bank
-multiplexer feeds the output register ``read_data``. On the routed block (route-11, the layout of run
-signoff-5, ``make read-path`` on a build whose routed DEF is that run's, SHA-256 beginning ``19ef9852``;
-SS with sign-off's extraction and the 10% derate of the typical-only SRAM views) the worst paths are:
+multiplexer feeds the output register ``read_data``. On the routed block (route-13, the layout of run
+signoff-6, the command of ``make read-path`` run on that run's routed DEF, SHA-256
+beginning ``1d9de289``, and its extraction; SS with sign-off's extraction and the 10% derate of the
+typical-only SRAM views) the worst paths are:
 
 ======================================================  ==========  =============================
 Stage                                                   Slack       Worst path
 ======================================================  ==========  =============================
-macro clock to capture register (read of 239.8 ps)      +359.6 ps   bank 0, upper macro, bit 99
-capture register through the multiplexer to output      +71.6 ps    bank 7 to ``read_data[186]``
+macro clock to capture register (read of 239.8 ps)      +391.5 ps   bank 1, upper macro, bit 86
+capture register through the multiplexer to output      +91.8 ps    bank 6 to ``read_data[165]``
 ======================================================  ==========  =============================
 
-On route-5 the two stages had +366.5 and +80.7 ps, and on route-10 +359.5 and +71.6 ps. In the first
-path above the macro is clocked at 384.2 ps and its capture register at 357.0 ps.
+On route-5 the two stages had +366.5 and +80.7 ps, on route-10 +359.5 and +71.6 ps, and on route-11
++359.6 and +71.6 ps. In the first path above the macro is clocked at 439.5 ps and its capture register
+at 408.3 ps.
 
 The macro read rests on the kit's typical view derated by 10%, so the first figure is an estimate. The
 multiplexer stage sets the read path. Synthesis built it as AND-OR trees over groups of banks that do
@@ -62,7 +64,7 @@ Netlist                                         Run                       Cycles
 RTL of the reorder buffer                       ``make unit``             4
 the reorder buffer synthesized alone            ``make unit-gates``       4
 RTL of the whole block                          ``make latency-final``    4
-routed netlist of the whole block (route-11)    ``make latency-final``    4
+routed netlist of the whole block (route-13)    ``make latency-final``    4
 ==============================================  ========================  ======
 
 The bound is 4 cycles. ``make latency-final`` forces the request at the request registers of the routed
@@ -75,7 +77,7 @@ Area and power
 The 16 macros take 16 x 16.72 x 84.0 = 22,472 um2, against 22,340 um2 for the eight withdrawn ones. The
 memory release gives each 3 mW of static IR current, 48 mW for the buffer. The block's 42 macros take 103.5 mW by these figures. With the
 M9 grid of 0.544-um pairs and via stacks at a cut pitch of 0.14 um, the static drop of the whole block
-is 2.55% on VDD and 1.89% on VSS (run signoff-5, route-11, as in signoff-4 on route-10), under the specification's 3%; the macros'
+is 1.55% on VDD and 1.86% on VSS (run signoff-6, route-13; 2.55% and 1.89% on route-11), under the specification's 3%; the macros'
 power in that figure is the memory release's stated current, so it is an estimate.
 
 Checks that hold the change

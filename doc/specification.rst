@@ -604,7 +604,9 @@ Clock-gated registers at a synchronous reset             Each gate enable is the
 Clocks and scan
 ---------------
 
-``clk`` is one tree. The SRAM clock pins are taken off it ahead of the register leaves, and the macros
+``clk`` is one tree, built balanced: its skew is bounded at 30 ps, so that the builder spends none of it
+on timing, since skew spent so gathered the port registers of whole edges early or late. The SRAM clock
+pins are taken off it ahead of the register leaves, and the macros
 are clocked about 50 ps early at SS, which serves both the read path and the input hold. Each macro has
 a buffer of its own beside its clock pin, fed from the nearest tree point whose arrival suits it, and a
 second buffer beside that point drives the wire where it is over 20 um long. Port budgets count from the
@@ -709,18 +711,26 @@ MAC table                northwest corner, flush with the north      four facing
                                                                      capture registers and compare
 Receive contexts         one column of four against the MAC table,   pins east, toward the decap beside the
                          flush with the north edge                   notch
-Reorder buffer           under the notch, flush with the south and   four columns of facing pairs, two macros
-                         east edges                                  high, bank 2\ *p* west of channel *p* and
+Reorder buffer           under the notch, flush with the east edge   four columns of facing pairs, two macros
+                         and 3.0 um over the south edge              high, bank 2\ *p* west of channel *p* and
                                                                      bank 2\ *p* + 1 east of it
 Slot pointers and links  one column against the buffer's west side,  pins west, toward the reorder contexts
-                         from the south edge
-Encap macros             along the south edge, west of the slot      templates 0 and 1 face each other,
-                         column                                      template 2 faces transmit contexts 0 and
+                         from the buffer's lower edge
+Encap macros             4.3 um over the south edge, west of the     templates 0 and 1 face each other,
+                         slot column                                 template 2 faces transmit contexts 0 and
                                                                      1, and contexts 2 and 3 face the slot
                                                                      column across a double channel
 Resolver macros          under the MAC table, midway over the        instance and flood tables face each
                          resolver's area                             other, two macros high
 =======================  ==========================================  =========================================
+
+The south macros stand over a band of wires along the south edge: 3.0 um under the buffer and the slot
+column, 4.3 um under the encap. Flush with the edge, they left only the core's 0.54-um margin under them
+for the wires that run east and west under the buffer and for those of the pins under the encap, and
+global route overfilled it. The band is under 14 um, so it is blocked for cells like every such gap. The
+buffer's band is the lower one because the gap between the buffer's upper banks and the notch, 7.2 um
+less the band, carries the ``net_out`` wires. Over the three templates, where their channels end in the
+encap's header logic, cells fill at most 40% of the area for 25 um (a partial placement blockage).
 
 The reorder buffer is two macros high, 2 x 84 = 168 um, and 8 x 16.72 + 4 x 14.04 = 190 um wide. The
 band under the notch must be at least 168 um tall, so the box must be at least 168 / 0.55 = 306 um tall.

@@ -268,3 +268,42 @@ port phase, and is the layout of the whole sign-off run signoff-5, whose clock c
 items: sign-off reads the port registers of ``clk`` at most 22.0 ps from their mean at SS, 14.5 ps at TT
 and 13.7 ps at FF (bar 35.6 ps), and the clock slew at TT at 55.7 ps (bar 60). The second phase cost
 3.7 ps of setup at SS in sign-off (+16.4 to +12.7 ps, signoff record).
+
+A balanced tree (route-13)
+--------------------------
+
+Route-11's tree builder was free to spend skew on timing (39.5 ps over the registers at the tree
+stage), and on the floorplans with the band under the south macros (global-route record) it gathered
+the port registers of whole edges early or late: the access input's skid registers 40 to 54 ps ahead of
+the network input's, which the routed moves of single registers between nearby leaves did not join.
+From route-13 the tree's skew is bounded at 30 ps (the tool settings), and the builder balances the
+tree: 22.0 ps at the tree stage, with an insertion delay of 472 to 494 ps at the tree stage's estimate.
+Arrivals in ps at SS on the flow's extraction, from ``make check-clocks`` in run signoff-6's steps:
+
+==========================================  ===============  ===============
+figure                                      route-11         route-13
+==========================================  ===============  ===============
+``clk`` port registers, least to most       367.8 to 401.5   436.4 to 462.6
+port-register skew, SS / FF (bar 35.6)      33.7 / 23.8      26.2 / 20.5
+all registers, skew at SS                   69.9             38.7
+mean register arrival at SS                 389.8            444.1
+macro advance, least / median / most        24.3 / 47.6 /    25.9 / 42.3 /
+(bar 20 to 80)                              72.9             67.5
+hold buffers (flow's logs)                  6,227            6,205
+==========================================  ===============  ===============
+
+.. code-block:: text
+
+   clock_eco: 2809 port registers, mean register 444.1 ps; routed arrival 436.4 to 462.6 ps; 1 moved to another net
+   clock_eco: 2809 port registers, mean register 444.1 ps; routed arrival 436.4 to 462.6 ps; 0 moved to another net
+   pass port-skew-clk-slow: skew 26.2 ps over 2821 port registers (436.4 to 462.6 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 20.5 ps over 2821 port registers (271.5 to 291.9 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 25.9 ps (u_reorder.u_buffer.g_bank[3].u_sram_hi.u_macro),
+     median 42.3 ps, most 67.5 ps (u_encap.g_tx_context[0].u_sram.u_macro), bar 20 to 80 ps
+
+The port registers now fall within the bar without the routed moves, which moved one register in the
+first port phase and none in the second; the latest are the MAC table's write-data registers and the
+pseudowire output's registers, the earliest the attachment-circuit output's. The spread over all
+registers fell from 69.9 to 38.7 ps. The insertion delay rose by 54 ps at SS, which the port budgets,
+counted from the mean register, do not feel; the integration notes give the new figures.
+Route-13 is the layout of the whole sign-off run signoff-6, whose clock check passed 16 of 16 items.

@@ -219,7 +219,7 @@ routed setup at SS, sign-off's extraction       +14 ps                     -14 p
 routed hold at FF, sign-off's extraction        +5 ps                      +8 ps
 port registers of ``clk``, spread at SS / FF    33.7 / 23.8 ps             51.5 / 35.3 ps (bar 35.6)
 macros ahead of the mean register at SS         24.3 to 72.9 ps            19.5 to 94.2 ps (bar 20 to 80)
-hold buffers                                    6,227                      8,368
+hold buffers (flow's logs)                      6,227                      8,377
 ==============================================  =========================  =========================
 
 The three edges left are two over bank 2's east face at its lowest pins (x 353.4 um, y 5.7 and 8.6
@@ -254,7 +254,7 @@ routed hold at FF, sign-off's extraction        +8 ps        not run      +7 ps 
 port registers of ``clk``, spread at SS / FF    51.5 / 35.3  40.6 / 32.1  50.7 / 40.5  54.3 / 42.8
 macros ahead of the mean register at SS (ps)    19.5 to      34.0 to      28.5 to      14.9 to
                                                 94.2         71.9         79.2         94.7
-hold buffers                                    8,368        8,164        6,789        9,293
+hold buffers (flow's logs)                      8,377        8,164        6,790        9,302
 ==============================================  ===========  ===========  ===========  ===========
 
 The routed hold check runs after the setup check in the same step, and did not run where setup failed.
@@ -268,3 +268,39 @@ input's output registers on the notch's vertical edge, at the far end of the tre
 were the network input's skid registers and the pseudowire output's registers). Taking the band needs the clock tree itself
 balanced for the new placement (the port registers' groups, or the drivers of their leaves), and then a
 new sign-off and release.
+
+Route-13: the band with a balanced clock tree
+---------------------------------------------
+
+Unbounded, the tree builder spends skew on timing: route-11's registers of ``clk`` spread 39.5 ps at the
+tree stage and route-12j's 29.4 ps, and in every layout with the band the spread fell into regions,
+the access input's skid registers early and the network input's late. With a bound of 30 ps on the
+tree's skew (the tool settings, ``tools/tools.mk``) the builder balances the tree instead: 22.0 ps at
+the tree stage, with the insertion delay up from about 400 to 440 ps to between 472 and 494 ps. Commit
+c523652 takes the band of gr-12j (3.0 um under the buffer, 4.3 um under the encap, cells at 40% over
+the templates, the M9 pairs as on route-11) with that bound. Its layout is route-13, built by ``make final`` (8 threads) in
+signoff-6's clean checkout, whose DEF has the SHA-256 1d9de289599cddfc; a trial build beforehand (route-13t), with
+the same flow inputs but for comments and the way the bound is passed, gave the same figures. A bound of
+20 ps (route-13u) built the same tree as 30 ps and was stopped in routing.
+
+==============================================  =====================  =====================
+figure                                          route-11               route-13
+==============================================  =====================  =====================
+edges over global route's adjusted capacity     45                     3
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +14 ps                 +5 ps
+routed hold at FF, sign-off's extraction        +5 ps                  +6 ps
+port registers of ``clk``, spread at SS / FF    33.7 / 23.8 ps         26.2 / 20.5 ps
+macros ahead of the mean register at SS         24.3 to 72.9 ps        25.9 to 67.5 ps
+hold buffers (flow's logs)                      6,227                  6,205
+==============================================  =====================  =====================
+
+The routed port moves had nearly nothing left to do: one register moved in the first port phase and
+none in the second, against 309 and 177 on route-11. Routed setup keeps 5 ps where route-11 kept 14
+(sign-off reads +5.5 ps in signoff-6, on ``tm_in_tdata[92]`` into ``u_tm_in_skid.out_data[151]``, an
+input into the skid buffer as on route-11); the later clock arrival at every register does not change the port budgets, which count from
+the mean register. The three edges left lie at x 156.2 to 157.3 um and y 117.4 to 118.6 um, above the
+channel between templates 0 and 1 and 3.5 um over the 40% area, each one track over the kept capacity
+with free tracks. No overflow at all before detailed routing is therefore still not reached; the margin
+under the south macros, the channels' feet, the encap header cluster within the 40% area and the notch
+corner, which held route-11's 45 edges, hold none.

@@ -75,3 +75,7 @@ route-12,detailed route (trial; taken back): south macros over a band of wires (
 route-12h,detailed route (trial; not taken): the flow of gr-12h to the end; port spread 40.6 ps,-0.012,,,2,0,,global-route.rst
 route-12j,detailed route (trial; not taken): the flow of gr-12j to the end; port spread 50.7 ps,0.008,,0.007,2,0,,global-route.rst
 route-12r,detailed route (trial; not taken): route-12 with the port moves' reach 40 um and 4 pins a net; port spread 54.3 ps,-0.017,,,3,0,,global-route.rst
+route-13t,detailed route (trial): the flow of gr-12j with the clock tree's skew bounded at 30 ps; the same figures as route-13,0.005,,0.006,3,0,,global-route.rst
+route-13u,clock tree (trial): as route-13t with the bound at 20 ps; stopped in routing once its tree equalled route-13t's,,,,,,,global-route.rst
+route-13,detailed route: south macros over a band of wires; cells at 40% over the templates; clock tree balanced (skew bound 30 ps),0.005,0.0,0.006,3,0,,global-route.rst
+signoff-6,make signoff from a clean checkout of c523652 on route-13 (both modes); SIGNOFF PASS,0.0055,0.0,0.0065,3,0,,signoff.rst

@@ -342,6 +342,71 @@ macro pins, the power and the drop are estimates, as in the earlier runs.
 Not run in signoff-5: the ``shift`` mode's clock report; DRC on the windows that none of the three draws on
 route-11 judged (at least 645 of the 1,617).
 
+Sixth run (signoff-6)
+---------------------
+
+Run signoff-6 is ``make signoff`` from a clean checkout of commit c523652, the checkout's head at the
+time, on 8 threads for the flow and 6 cores for the sign-off command, with ``--record``. Nothing else ran
+beside it but the read-path report on its routed DEF and extraction, once the routed timing step had
+made them. It built layout route-13 from the frozen RTL: route-11's flow with the south macros over a
+band of wires, cells at 40% over the encap templates and the clock tree built balanced (global-route and
+clock records); its DEF has the SHA-256 beginning ``1d9de289``. It wrote and checked the views, ran the
+sign-off command in both modes and the project's own checks beside it, and took 2 hours 48 minutes (04:13 to 07:01).
+``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1631 s
+   PASS  ir           2 of 2 items passed, 4282 s
+   PASS  gatesim      24 of 24 items passed, 5307 s
+   PASS  clocks       16 of 16 items passed, 7483 s
+   PASS  mutants      2 of 2 items passed, 7490 s
+   PASS  drc          3 of 3 items passed, 8108 s
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 243986 markers lie in 20 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=311.45 period_ns=0.71111 setup_slack_ns=0.005456 hold_slack_ns=0.006492
+   SIGNOFF PASS goldeneye_pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+================================  ===============================  ===============================
+Check                             signoff-5 (route-11)             signoff-6 (route-13)
+================================  ===============================  ===============================
+setup, SS, ``func``               +12.7 ps                         +5.5 ps
+hold, SS / TT / FF                +12.7 / +10.6 / +5.1 ps          +21.1 / +11.7 / +6.5 ps
+port skew, most from the mean     22.0 ps at SS, 14.5 at TT,       passed (16 of 16 clock items)
+(at most 35.6 ps)                 13.7 at FF
+clock slew at TT (at most 60 ps)  55.7 ps                          passed
+static IR drop, VDD / VSS         2.55% (17.9 mV) / 1.89%          1.55% (10.9 mV) / 1.86%
+                                  (13.2 mV)                        (13.0 mV)
+DRC beyond stock blocks           none (250,640 markers in 20      none (243,986 markers in 20
+                                  stock rules)                     stock rules)
+gate-level simulation             24 runs, passed                  24 runs, passed
+mutants                           28 of 30, 19 of 20 (survivors    28 of 30, 19 of 20 (survivors
+                                  18, 25, 107)                     18, 25, 107)
+power at TT over the workload     310.4 mW                         311.5 mW
+cell area                         21,516 um2                       21,577 um2
+================================  ===============================  ===============================
+
+The project's own steps of the same run all passed on route-13: the views check (every model within
+2.83, 2.85 and 2.90 ps of the routed block at SS, TT and FF, 46 port groups), routed timing on sign-off's
+extraction (setup +5 ps at SS, hold +6 ps at FF), the clock report (port registers 26.2 ps at SS and
+20.5 ps at FF; macros 25.9 to 67.5 ps ahead, median 42.3), the SLVT share (5.5% of 133,145 routed
+cells), floorplan and chains (utilization 65.2% over the L), scan shift through all 16 chains, the
+four-state reset run, the latency benches on the unit netlists and on the routed netlist (4 and 5
+cycles), and the netlist proof.
+
+What the band and the balanced tree cost and gained. Setup at SS fell by 7.2 ps, from +12.7 to +5.5 ps;
+the worst path is again an input port into its skid buffer, ``tm_in_tdata[92]`` into
+``u_tm_in_skid.out_data[151]``. Hold at FF rose from +5.1 to +6.5 ps. The port registers of ``clk``
+spread 26.2 ps at SS in the project's clock report (33.7 on route-11) and the registers as a whole 38.7
+ps (69.9), and global route starts detailed routing with 3 gcell edges over its kept capacity (45).
+
+The memory macros' timing and power rest on their typical-only views and stated figures, so the slack at
+macro pins, the power and the drop are estimates, as in the earlier runs.
+
+Not run in signoff-6: the ``shift`` mode's clock report; DRC on the windows outside this run's one draw
+(1,293 of the 1,617 on route-13); a release run on route-13.
+
 Release run (release-1) and release 1.0
 ----------------------------------------
 
