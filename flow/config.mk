@@ -59,6 +59,7 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_eco.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -89,7 +89,7 @@ cts: place
 	  $(ORFS) do-cts && ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) $(OPENROAD_EXE) -exit flow/write_def.tcl)
 
 global-route: cts
-	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/global_route.tcl,\
+	$(call stage,global-route,$(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/global_route.tcl flow/global_route_eco.tcl,\
 	  $(ORFS) do-grt)
 
 ROUTED_DEF := $(FLOW_RESULTS)/6_final.def
@@ -217,4 +217,5 @@ read-path: extract
 
 # violations that the router left, held to signoff/pending
 check-route: route
-	CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt CHECK_PENDING=signoff/pending tclsh scripts/check_route.tcl
+	CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt CHECK_OVERFLOW=$(FLOW_REPORTS)/5_1_grt_overflow.txt \
+	  CHECK_PENDING=signoff/pending tclsh scripts/check_route.tcl
