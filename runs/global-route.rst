@@ -304,3 +304,101 @@ channel between templates 0 and 1 and 3.5 um over the 40% area, each one track o
 with free tracks. No overflow at all before detailed routing is therefore still not reached; the margin
 under the south macros, the channels' feet, the encap header cluster within the 40% area and the notch
 corner, which held route-11's 45 edges, hold none.
+
+Route-14: the cells moved out of the congested gcells
+-----------------------------------------------------
+
+Route-13's three edges, and the 2 to 11 of the trials before it, lie where a gcell's tracks are already
+short, beside a macro's edge or under a power strap's via stacks, and cells crowd it. A change of
+placement anywhere moves them, so a placement setting chosen for one layout does not hold for the next.
+Five trials to the end of the global-route stage, each from route-13's netlist with 8 threads, read the
+placement settings first. Their build folders were lost with the machine they ran on before they were
+recorded; the counts and places below are those read from their logs at the time.
+
+=======  ==========================================================  =====  ============================================
+trial    change against route-13's flow                              edges  where (x, y in um)
+=======  ==========================================================  =====  ============================================
+gr-14a   cells at 40% for 35 um above the templates (not 25)         4      band under the buffer (359.7, 0; 319.8,
+                                                                            3.4), 353.4, 79.2 and 200.6, 18.2
+gr-14b   40% for 25 um, then 55% for 15 um more                      7      the band, the channel at x 199 to 200,
+                                                                            156.75, 128.25
+gr-14c   40% for 25 um, then 50% for 20 um more                      20     the notch's edge at x 289.6 from y 161 to
+                                                                            175, and others
+gr-14d   global placement's routability target at 0.9 of the         3      235.4, 156.75; 188.7, 141.9; 245.7, 255.9
+         congestion estimate (``-routability_target_rc_metric``)
+gr-14e   the same at 0.8                                             2      271.3, 42.75 (one free track, two nets),
+                                                                            132.2, 86.1 beside template 0's west edge
+=======  ==========================================================  =====  ============================================
+
+None reached zero, and none left its edges where route-13 had them. What remains is local: one gcell
+at a time, one track over.
+
+Three ways to act on the congested gcells themselves were then run after the stage's last repair, as a
+script at the end of the stage, on route-13's tree (``4_cts.odb`` of the working build, 8 threads):
+
+=======  ==========================================================  ===========================================
+trial    change                                                      result
+=======  ==========================================================  ===========================================
+gr-14f   pad the cells in and around each congested gcell by 2 to    the cells moved by at most 1.1 um and the
+         7 sites, more in each round, then detailed placement and    edges moved with them: 1, 2, 3, 4, 2 and 1
+         a route of the moved cells' nets, in six rounds             gcell left after the six rounds
+gr-14g   a route of every net from scratch after the repairs, with   2 edges, elsewhere (204.1, 10.8 and 221.2,
+         100 congestion rounds                                       147.1)
+gr-14h   a placement blockage over each congested gcell for one      no congestion from the third round on
+         detailed placement, then removed, and a route of the
+         moved cells' nets
+=======  ==========================================================  ===========================================
+
+Gr-14h is the fix taken. Its script read the router's congestion report after each route, and that
+showed it a trap: a route that finds no congestion writes into its report the markers that an earlier
+route left in the database. The flow's script therefore clears the router's markers before each route
+and reads what the route itself marks, from the database.
+
+Commit efc64e7 adds the step (``flow/global_route_eco.tcl``). It first routes the nets again with
+nothing changed, so that the router takes the congestion the repairs left; then each round puts a
+placement blockage over each gcell that the router marks, runs detailed placement, which moves the cells
+under the blockages to the nearest free sites, removes the blockages, checks the placement and routes
+the moved cells' nets. From the third round on a blockage also covers the eight gcells around. It stops
+when no gcell is marked, or after eight rounds, and writes what is left to
+``build/flow/reports/5_1_grt_overflow.txt``. ``make check-route`` reads that file and fails while a
+gcell is left that ``signoff/pending`` does not list under ``global_route_overflow`` (routing record).
+
+On route-13's inputs the step ran as follows. Route-14t is ``make final`` in the working build with the
+flow of efc64e7 less the script's lines that list the gcells, which were added after it; the gcells
+below are from a run of the global-route stage alone with the committed script on the same tree, whose
+database came out byte for byte equal to route-14t's (MD5 d52ab5c7d3195221).
+
+=====  ==============================================  =============  ===========  ====================
+round  congested gcells (x, y of the lower left, um)   cells under    cells moved  gcells marked after
+                                                       blockages      at most      the round
+=====  ==============================================  =============  ===========  ====================
+0      route-13's 3 edges; the route with nothing      none           none         1 (156.75, 117.42)
+       changed leaves one
+1      156.75, 117.42                                  4              0.6 um       1 (156.18, 115.71)
+2      156.18, 115.71                                  3              1.4 um       1 (156.18, 116.28)
+3      156.18, 116.28, with the gcells around          12             1.4 um       2 (157.32 and 157.89,
+                                                                                   116.85)
+4      both, with the gcells around                    18             1.8 um       0
+=====  ==============================================  =============  ===========  ====================
+
+All of them lie in the encap header cluster above the channel between templates 0 and 1, where
+route-13's edges were. 37 cells moved, by 37.3 um together. Route-14t then went through detailed
+routing and the flow's routed checks:
+
+==============================================  =====================  =====================
+figure                                          route-13               route-14t
+==============================================  =====================  =====================
+gcells congested when detailed routing starts   3 edges                0
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +5 ps                  +10 ps
+routed hold at FF, sign-off's extraction        +6 ps                  +6 ps
+port registers of ``clk``, spread at SS / FF    26.2 / 20.5 ps         27.1 / 21.1 ps
+macros ahead of the mean register at SS         25.9 to 67.5 ps        26.3 to 66.8 ps
+hold buffers (flow's logs)                      6,205                  6,162
+cells after routing besides fill and tap        114,746                114,703
+==============================================  =====================  =====================
+
+The figures of route-14t come from ``make check-route``, ``make check-routed-slack`` and ``make
+check-clocks`` on its layout, and its cell counts from the stages' logs and the routed DEF. The cells
+moved are the header's registers and the gates between them, each by under 2 um; the rest of the
+layout is route-13's up to the global route, and the routed repair works on it as before.

@@ -100,6 +100,18 @@ on the report of route-0 and on a report that does not exist:
    FAIL route: the router left 5321 violations (13 Lef58EolKeepOut, 4686 Metal Spacing, 622 Short), and signoff/pending has no routed_drc row
    FAIL route: the router's report build/lead/none.rpt is missing
 
+From commit efc64e7 on, ``make check-route`` also reads the gcells that global route left congested when
+detailed routing started (``5_1_grt_overflow.txt``, written by the global-route stage's last step, global-route
+record), and passes only while there are none or ``signoff/pending`` lists them under
+``global_route_overflow``. It passes on route-14t (no gcell left), and it failed on hand-made reports: one
+gcell left with no such row, a count that disagrees with the list, and no report at all:
+
+.. code-block:: text
+
+   FAIL route: global route left 1 congested gcells, and chk/pending has no global_route_overflow row
+   FAIL route: the flow's report of congested gcells counts 2 but lists 1
+   FAIL route: the flow's report of congested gcells chk/none.txt is missing
+
 ``make check-routed-slack`` times the routed DEF in the router with the platform's extraction rules:
 setup at SS with the slow libraries, then hold at FF with the fast ones. On route-4 it reads +0.032 ns
 of setup and -0.021 ns of hold, which failed until ``signoff/pending`` listed it (``routed_hold``). The

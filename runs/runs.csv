@@ -79,3 +79,12 @@ route-13t,detailed route (trial): the flow of gr-12j with the clock tree's skew 
 route-13u,clock tree (trial): as route-13t with the bound at 20 ps; stopped in routing once its tree equalled route-13t's,,,,,,,global-route.rst
 route-13,detailed route: south macros over a band of wires; cells at 40% over the templates; clock tree balanced (skew bound 30 ps),0.005,0.0,0.006,3,0,,global-route.rst
 signoff-6,make signoff from a clean checkout of c523652 on route-13 (both modes); SIGNOFF PASS,0.0055,0.0,0.0065,3,0,,signoff.rst
+gr-14a,global route (trial): route-13 with cells at 40% for 35 um above the templates,,,,4,,,global-route.rst
+gr-14b,global route (trial): route-13 with 40% for 25 um then 55% for 15 um above the templates,,,,7,,,global-route.rst
+gr-14c,global route (trial): route-13 with 40% for 25 um then 50% for 20 um above the templates,,,,20,,,global-route.rst
+gr-14d,global route (trial): route-13 with global placement's routability target at 0.9,,,,3,,,global-route.rst
+gr-14e,global route (trial): route-13 with global placement's routability target at 0.8,,,,2,,,global-route.rst
+gr-14f,global route (trial): route-13 and six rounds of padding the cells in and around the congested gcells,,,,1,,,global-route.rst
+gr-14g,global route (trial): route-13 and a route of every net from scratch after the repairs with 100 congestion rounds,,,,2,,,global-route.rst
+gr-14h,global route (trial): route-13 and the cells moved out of the congested gcells under placement blockages,,,,0,,,global-route.rst
+route-14t,detailed route (trial): the flow of efc64e7 (cells moved out of the congested gcells after global route) in the working build,0.010,,0.006,0,0,,global-route.rst
