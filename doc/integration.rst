@@ -18,21 +18,21 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-13, the clock report of run
-signoff-6's steps, on the wires extracted as sign-off extracts them):
+registers, is the latency that the port budgets count from (route-14, the clock report of run
+signoff-7's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   444.1 ps             278.0 ps             431.3 to 470.0 ps (38,259)
-``pclk``  128.1 ps             75.1 ps              126.8 to 128.8 ps (96)
+``clk``   444.2 ps             278.0 ps             430.7 to 470.1 ps (38,259)
+``pclk``  128.3 ps             75.2 ps              127.0 to 128.8 ps (96)
 ========  ===================  ===================  ===============================
 
 The ``clk`` tree is built balanced, so its insertion delay is 54 ps longer at SS than on the layout of
-release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 26.2 ps of each other at SS
-(436.4 to 462.6 ps) and 20.5 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
-signoff-6). The project aims at 35.6 ps for the
-spread. The SRAMs are clocked 25.9 to 67.5 ps ahead of the mean register at SS (14.0 to 42.6 ps at FF).
+release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 27.1 ps of each other at SS
+(436.3 to 463.5 ps) and 21.1 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
+signoff-7). The project aims at 35.6 ps for the
+spread. The SRAMs are clocked 26.3 to 66.8 ps ahead of the mean register at SS (13.4 to 42.1 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -250,7 +250,9 @@ of the routed block at SS, TT and FF, over the same 1,997 ports, and on route-10
 the signoff-4 run, within 2.93 ps at each corner (46 port groups). The views of route-11, the layout
 of the signoff-5 run, were written and checked in that run: within 2.93 ps at SS, TT and FF over the same
 46 port groups. The views of route-13, the layout of the signoff-6 run, were written and checked in that
-run: within 2.83 ps at SS, 2.85 ps at TT and 2.90 ps at FF over the same 46 port groups.
+run: within 2.83 ps at SS, 2.85 ps at TT and 2.90 ps at FF over the same 46 port groups. The views of
+route-14, the layout of the signoff-7 run, were written and checked in that run: within 2.90 ps at SS,
+2.89 ps at TT and 2.90 ps at FF over the same 46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

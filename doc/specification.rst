@@ -731,6 +731,9 @@ global route overfilled it. The band is under 14 um, so it is blocked for cells 
 buffer's band is the lower one because the gap between the buffer's upper banks and the notch, 7.2 um
 less the band, carries the ``net_out`` wires. Over the three templates, where their channels end in the
 encap's header logic, cells fill at most 40% of the area for 25 um (a partial placement blockage).
+What the placement still crowds is mended after the repairs of global route: the cells of each gcell
+that global route leaves over its capacity move to the nearest free sites and their nets are routed
+again, until no gcell is over, so that detailed routing starts with no overflow.
 
 The reorder buffer is two macros high, 2 x 84 = 168 um, and 8 x 16.72 + 4 x 14.04 = 190 um wide. The
 band under the notch must be at least 168 um tall, so the box must be at least 168 / 0.55 = 306 um tall.

@@ -307,3 +307,18 @@ pseudowire output's registers, the earliest the attachment-circuit output's. The
 registers fell from 69.9 to 38.7 ps. The insertion delay rose by 54 ps at SS, which the port budgets,
 counted from the mean register, do not feel; the integration notes give the new figures.
 Route-13 is the layout of the whole sign-off run signoff-6, whose clock check passed 16 of 16 items.
+
+Route-14 keeps route-13's tree and moves 37 cells of the encap's header by under 2 um after global
+route (global-route record). Its clock report, from ``make check-clocks`` in run signoff-7's steps:
+
+.. code-block:: text
+
+   clock_eco: 2809 port registers, mean register 444.2 ps; routed arrival 436.3 to 463.5 ps; 1 moved to another net
+   clock_eco: 2809 port registers, mean register 444.2 ps; routed arrival 436.3 to 463.5 ps; 0 moved to another net
+   pass port-skew-clk-slow: skew 27.1 ps over 2821 port registers (436.3 to 463.5 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 21.1 ps over 2821 port registers (271.4 to 292.5 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 26.3 ps (u_reorder.u_buffer.g_bank[3].u_sram_hi.u_macro),
+     median 42.8 ps, most 66.8 ps (u_encap.g_tx_context[0].u_sram.u_macro), bar 20 to 80 ps
+
+The registers as a whole spread 39.4 ps at SS (route-13 38.7). The latest port registers are the
+MAC table's write-data registers (463.1 and 463.5 ps), 0.9 ps later than route-13's latest.
