@@ -1,11 +1,13 @@
 # After the repairs, global route can leave a few gcell edges one track over the capacity it keeps. They
 # lie where cells crowd a gcell whose tracks the power grid's via stacks or a macro's edge already take,
 # and they move from place to place with each change of placement (global-route record). Each round here
-# takes the gcells that the router marks as congested, moves the cells out of them (a placement blockage
-# over each gcell for one detailed placement, then removed), and routes the nets of the moved cells again.
-# From the third round on, the blockage also covers the gcells around. It stops when the router marks no
-# gcell, or after the last round, and writes what is left to the report that the flow's route check reads.
-set eco_rounds 8
+# takes the gcells that the router marks as congested, puts a placement blockage over each, runs detailed
+# placement, which moves the cells under them to the nearest free sites, and routes the nets of the moved
+# cells again. The blockages of earlier rounds stay until the last round, so that no cell comes back into
+# a gcell once cleared, and a gcell still congested once cleared has the gcells around it blocked; then
+# all are removed. It stops when the router marks no gcell, or after the last round, and writes what is
+# left to the report that the flow's route check reads.
+set eco_rounds 12
 set eco_out $::env(REPORTS_DIR)/5_1_grt_overflow.txt
 file delete -force $eco_out
 
@@ -72,31 +74,44 @@ puts "global route repair: [llength $eco_gcells] congested gcells after the repa
 eco_list $eco_block $eco_gcells
 
 set eco_round 0
+set eco_blocked [dict create]
 while {[llength $eco_gcells] > 0 && $eco_round < $eco_rounds} {
   incr eco_round
-  set margin [expr {$eco_round < 3 ? 0 : 1}]
-  set blockages {}
   set cells 0
   foreach g $eco_gcells {
     lassign $g x1 y1 x2 y2
-    set w [expr {($x2 - $x1) * $margin}]
-    set h [expr {($y2 - $y1) * $margin}]
-    incr cells [eco_cells_in $eco_block [expr {$x1 - $w}] [expr {$y1 - $h}] [expr {$x2 + $w}] [expr {$y2 + $h}]]
-    lappend blockages [odb::dbBlockage_create $eco_block [expr {$x1 - $w}] [expr {$y1 - $h}] \
-      [expr {$x2 + $w}] [expr {$y2 + $h}]]
+    # a gcell still congested when cleared already passes the block to the gcells around it
+    set boxes [list [list $x1 $y1 $x2 $y2]]
+    if {[dict exists $eco_blocked [lindex $boxes 0]]} {
+      set w [expr {$x2 - $x1}]
+      set h [expr {$y2 - $y1}]
+      set boxes {}
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          lappend boxes [list [expr {$x1 + $dx * $w}] [expr {$y1 + $dy * $h}] [expr {$x2 + $dx * $w}] \
+            [expr {$y2 + $dy * $h}]]
+        }
+      }
+    }
+    foreach box $boxes {
+      if {![dict exists $eco_blocked $box]} {
+        incr cells [eco_cells_in $eco_block {*}$box]
+        dict set eco_blocked $box [odb::dbBlockage_create $eco_block {*}$box]
+      }
+    }
   }
   global_route -start_incremental
   detailed_placement
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  check_placement
   eco_route $eco_block
   set eco_gcells [eco_congested $eco_block]
-  puts "global route repair, round $eco_round: $cells cells under blockages over the congested gcells\
-    ([expr {$margin ? "with the gcells around" : "the gcells alone"}]), [llength $eco_gcells] congested gcells left"
+  puts "global route repair, round $eco_round: $cells cells under new blockages,\
+    [dict size $eco_blocked] gcells blocked, [llength $eco_gcells] congested gcells left"
   eco_list $eco_block $eco_gcells
 }
+dict for {box blockage} $eco_blocked {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement
 
 set f [open $eco_out w]
 puts $f "congested gcells: [llength $eco_gcells] after $eco_round rounds"
