@@ -402,3 +402,40 @@ The figures of route-14t come from ``make check-route``, ``make check-routed-sla
 check-clocks`` on its layout, and its cell counts from the stages' logs and the routed DEF. The cells
 moved are the header's registers and the gates between them, each by under 2 um; the rest of the
 layout is route-13's up to the global route, and the routed repair works on it as before.
+
+Route-14 in sign-off, and route-15
+----------------------------------
+
+Route-14 is route-14t built again in run signoff-7's clean checkout of efc64e7, with the same DEF. The
+sign-off command failed its electrical check on it: the input ``tm_ac_out_tready`` drove an OR gate
+with no buffer between (signoff record). The timing repair of the global-route stage had moved the gate
+onto the port's own net, before the step above ran. Commit e894c79 keeps the nets of the signal ports
+as they are from global route on (``flow/global_route.tcl``), so that the repairs put what they want
+there behind the port's buffer.
+
+With the ports kept, the repairs end differently, and the step above did not converge: its congested
+gcells moved round the header cluster from round to round, 2 were left after 8 rounds, and a round that
+blocked the gcells around a congested one moved 140 cells at once (the stage alone on route-14's tree).
+The step now keeps the blockages of every round until the last, so that no cell moves back into a gcell
+once cleared; a gcell that stays congested once cleared has the gcells around it blocked; and it has
+up to twelve rounds. Run alone on route-14's tree, it left no congested gcell after 7 rounds, and so it
+did in the flow of e894c79 (route-15, run signoff-8's clean checkout; the log of the global-route
+stage, the gcells as the router marked them):
+
+=====  ==============================================  =============  ===========  ====================
+round  congested gcells (x, y of the lower left, um)   cells under    cells moved  gcells marked after
+                                                       new blockages  at most      the round
+=====  ==============================================  =============  ===========  ====================
+0      after the repairs                               none           none         2 (157.89, 118.56;
+                                                                                   271.32, 42.18)
+1      both                                            3              0.4 um       1 (156.75, 117.42)
+2      156.75, 117.42                                  5              0.6 um       1 (156.18, 115.71)
+3      156.18, 115.71                                  3              1.4 um       1 (157.32, 115.71)
+4      157.32, 115.71                                  2              0.1 um       1 (156.75, 115.14)
+5      156.75, 115.14                                  3              0.7 um       1 (156.75, 113.43)
+6      156.75, 113.43                                  2              0.3 um       1 (156.75, 113.43)
+7      the gcells around 156.75, 113.43                15             1.2 um       0
+=====  ==============================================  =============  ===========  ====================
+
+33 cells moved, by 24.9 um together. The one gcell away from the header cluster, at x 271.3 um beside
+the slot column's west face, where the router keeps one track across, cleared in the first round.

@@ -88,3 +88,5 @@ gr-14f,global route (trial): route-13 and six rounds of padding the cells in and
 gr-14g,global route (trial): route-13 and a route of every net from scratch after the repairs with 100 congestion rounds,,,,2,,,global-route.rst
 gr-14h,global route (trial): route-13 and the cells moved out of the congested gcells under placement blockages,,,,0,,,global-route.rst
 route-14t,detailed route (trial): the flow of efc64e7 (cells moved out of the congested gcells after global route) in the working build,0.010,,0.006,0,0,,global-route.rst
+route-14,detailed route: route-13's flow with the cells moved out of congested gcells after global route (efc64e7); tm_ac_out_tready drove an OR gate,0.010,0.0,0.006,0,0,,global-route.rst
+signoff-7,make signoff from a clean checkout of efc64e7 on route-14; stopped after electrical failed (port_buffers: tm_ac_out_tready),,,,0,0,,signoff.rst

@@ -407,6 +407,40 @@ macro pins, the power and the drop are estimates, as in the earlier runs.
 Not run in signoff-6: the ``shift`` mode's clock report; DRC on the windows outside this run's one draw
 (1,293 of the 1,617 on route-13); a release run on route-13.
 
+Seventh run (signoff-7, stopped on a failure)
+---------------------------------------------
+
+Run signoff-7 is ``make signoff`` from a clean checkout of commit efc64e7, on 8 threads for the flow and
+6 cores for the sign-off command, with ``--record``. It built layout route-14: route-13's flow with the
+cells moved out of the gcells that global route left congested (global-route record); its DEF has the
+SHA-256 beginning ``f15e747f``, the same as route-14t's. The flow, the views and the project's own steps
+took 23 minutes and all passed (routed setup +10 ps at SS and hold +6 ps at FF on sign-off's extraction;
+port registers 27.1 ps at SS and 21.1 ps at FF; macros 26.3 to 66.8 ps ahead; views within 2.90 ps).
+The sign-off command failed its electrical check after 896 s:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 896 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: tm_ac_out_tready
+   PASS  slack        36 of 36 items passed, 900 s
+   PASS  ir           2 of 2 items passed, 1780 s
+   PASS  gatesim      24 of 24 items passed, 2103 s
+   PASS  macros       23 of 23 items passed, 2103 s
+
+The input ``tm_ac_out_tready`` drove a hold buffer and an OR gate (``remap21363``, OR2x6). The databases
+of the run's stages show where: after the tree the port drives one buffer; after global route it drives
+the OR gate as well, put there by the timing repair of that stage to save the buffer's delay. The same
+stage without the step that clears congested gcells gave the same netlist, so route-13's repair did the
+same, and route-13's later steps had by chance taken the gate off the port again. The fix keeps the
+nets of the signal ports as they are from global route on (commit e894c79, ``flow/global_route.tcl``).
+
+The run was stopped by hand at 2,103 s of the sign-off command, once the layout had to change, so that
+the next run could start. By then 19 checks had passed, among them slack (36 of 36), IR (VDD 1.55%,
+VSS 1.86%), gate-level simulation, equivalence, LVS and routing; the clock, mutant and DRC checks and
+the others that had not reported were not run to the end, and the lock check was not applicable, since
+the checkout had no copy of the locked limits beside it. Its figures were not taken into
+``runs/signoff.csv``, which holds signoff-6's until the next whole run.
+
 Release run (release-1) and release 1.0
 ----------------------------------------
 
