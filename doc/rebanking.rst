@@ -34,21 +34,21 @@ Read path
 
 A read takes four cycles from request to data: the request is registered, the two macros of the bank
 are read, their words are captured in registers in the channel beside them, and the 8:1 bank
-multiplexer feeds the output register ``read_data``. On the routed block (route-14, the layout of run
-signoff-7, the command of ``make read-path`` run on that run's routed DEF, SHA-256
-beginning ``f15e747f``, and its extraction; SS with sign-off's extraction and the 10% derate of the
+multiplexer feeds the output register ``read_data``. On the routed block (route-15, the layout of run
+signoff-8, the command of ``make read-path`` run on that run's routed DEF, SHA-256
+beginning ``02285b7e``, and its extraction; SS with sign-off's extraction and the 10% derate of the
 typical-only SRAM views) the worst paths are:
 
 ======================================================  ==========  =============================
 Stage                                                   Slack       Worst path
 ======================================================  ==========  =============================
-macro clock to capture register (read of 239.8 ps)      +389.0 ps   bank 1, upper macro, bit 86
-capture register through the multiplexer to output      +93.3 ps    bank 6 to ``read_data[165]``
+macro clock to capture register (read of 239.8 ps)      +377.9 ps   bank 0, upper macro, bit 113
+capture register through the multiplexer to output      +101.1 ps   bank 6 to ``read_data[188]``
 ======================================================  ==========  =============================
 
 On route-5 the two stages had +366.5 and +80.7 ps, on route-10 +359.5 and +71.6 ps, on route-11
-+359.6 and +71.6 ps, and on route-13 +391.5 and +91.8 ps. In the first path above the macro is clocked
-at 442.8 ps and its capture register at 409.2 ps.
++359.6 and +71.6 ps, on route-13 +391.5 and +91.8 ps, and on route-14 +389.0 and +93.3 ps. In the
+first path above the macro is clocked at 426.5 ps and its capture register at 408.1 ps.
 
 The macro read rests on the kit's typical view derated by 10%, so the first figure is an estimate. The
 multiplexer stage sets the read path. Synthesis built it as AND-OR trees over groups of banks that do
@@ -64,7 +64,7 @@ Netlist                                         Run                       Cycles
 RTL of the reorder buffer                       ``make unit``             4
 the reorder buffer synthesized alone            ``make unit-gates``       4
 RTL of the whole block                          ``make latency-final``    4
-routed netlist of the whole block (route-14)    ``make latency-final``    4
+routed netlist of the whole block (route-15)    ``make latency-final``    4
 ==============================================  ========================  ======
 
 The bound is 4 cycles. ``make latency-final`` forces the request at the request registers of the routed

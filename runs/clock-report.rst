@@ -322,3 +322,20 @@ route (global-route record). Its clock report, from ``make check-clocks`` in run
 
 The registers as a whole spread 39.4 ps at SS (route-13 38.7). The latest port registers are the
 MAC table's write-data registers (463.1 and 463.5 ps), 0.9 ps later than route-13's latest.
+
+Route-15 keeps the ports' nets as they are from global route on, and its repairs there end
+differently (global-route record). Its clock report, from ``make check-clocks`` in run signoff-8's
+steps:
+
+.. code-block:: text
+
+   clock_eco: 2809 port registers, mean register 446.4 ps; routed arrival 438.9 to 463.8 ps; 1 moved to another net
+   clock_eco: 2809 port registers, mean register 446.4 ps; routed arrival 438.9 to 463.8 ps; 0 moved to another net
+   pass port-skew-clk-slow: skew 24.9 ps over 2821 port registers (438.9 to 463.8 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 20.6 ps over 2821 port registers (272.8 to 293.4 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 27.5 ps (u_mac_table.g_way[2].u_sram_hi.u_macro),
+     median 43.6 ps, most 67.5 ps (u_encap.g_tx_context[0].u_sram.u_macro), bar 20 to 80 ps
+
+The registers as a whole spread 39.8 ps at SS, and the mean register is 2.2 ps later than on route-14.
+The earliest port registers are the attachment-circuit output's skid registers, the latest the MAC
+table's write-data registers, as on route-14.

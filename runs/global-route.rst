@@ -439,3 +439,22 @@ round  congested gcells (x, y of the lower left, um)   cells under    cells move
 
 33 cells moved, by 24.9 um together. The one gcell away from the header cluster, at x 271.3 um beside
 the slot column's west face, where the router keeps one track across, cleared in the first round.
+
+Route-15's routed figures, from the own steps of run signoff-8 (``make check-routed-slack`` and ``make
+check-clocks``), its router's report and the stages' logs:
+
+==============================================  =====================  =====================
+figure                                          route-14               route-15
+==============================================  =====================  =====================
+gcells congested when detailed routing starts   0                      0
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +10 ps                 +20 ps
+routed hold at FF, sign-off's extraction        +6 ps                  +7 ps
+port registers of ``clk``, spread at SS / FF    27.1 / 21.1 ps         24.9 / 20.6 ps
+macros ahead of the mean register at SS         26.3 to 66.8 ps        27.5 to 67.5 ps
+hold buffers (flow's logs)                      6,162                  6,529
+cells after routing besides fill and tap        114,703                115,063
+==============================================  =====================  =====================
+
+The landing check of e894c79 ran in a clean checkout beside signoff-8's flow (8 threads each) and
+passed its 19 steps in 21.6 minutes, its route step with no congested gcell and no router violation.

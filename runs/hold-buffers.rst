@@ -73,15 +73,15 @@ Route-6 to route-11
 Counted from the flow's logs (``RSZ-0032``, one line for each repair); route-5's figures are those of the
 table above, and its count at placement is the rest of its total:
 
-============================  ========  ========  ========  ========  ========  ========
-figure                        route-5   route-6   route-10  route-11  route-13  route-14
-============================  ========  ========  ========  ========  ========  ========
-hold buffers                  6,256     5,255     6,048     6,227     6,205     6,162
-at placement                  11        14        14        14        14        14
-behind the tree               4,437     3,625     4,102     4,102     4,478     4,478
-at global route               1,065     1,063     818       818       845       845
-after routing                 743       553       1,114     1,293     868       825
-============================  ========  ========  ========  ========  ========  ========
+============================  ========  ========  ========  ========  ========  ========  ========
+figure                        route-5   route-6   route-10  route-11  route-13  route-14  route-15
+============================  ========  ========  ========  ========  ========  ========  ========
+hold buffers                  6,256     5,255     6,048     6,227     6,205     6,162     6,529
+at placement                  11        14        14        14        14        14        14
+behind the tree               4,437     3,625     4,102     4,102     4,478     4,478     4,478
+at global route               1,065     1,063     818       818       845       845       1,302
+after routing                 743       553       1,114     1,293     868       825       735
+============================  ========  ========  ========  ========  ========  ========  ========
 
 Route-10's and route-11's routed moves of macro taps and port registers change clock arrivals after the
 route, and the repair that follows on the extracted wires added 1,114 and 1,293 buffers where route-6's
@@ -100,3 +100,10 @@ fewer than the logs count; which later step took them out or changed them was no
 Route-14 is route-13 up to the end of global route's repairs, and then moves 37 cells out of congested
 gcells (global-route record); its counts differ from route-13's only after routing, 825 against 868.
 Its routed DEF holds 6,054 cells named as hold buffers.
+
+Route-15 keeps the nets of the signal ports as they are from global route on (global-route record), so
+the hold repair at global route can no longer put a buffer on a port's own net and has to insert
+behind the port's buffer. It added 1,302 buffers there against 845 on route-14, and 735 after routing
+against 825. Its routed DEF holds 6,418 cells named as hold buffers, and 115,063 cells besides fill and
+tap cells. Where the 457 more buffers of global route sit was not traced: the change suggests the
+input ports, but it was not read from the layout.

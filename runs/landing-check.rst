@@ -132,3 +132,26 @@ reproduced route-11 (DEF SHA-256 beginning ``19ef9852``):
    pass route: the router left no violation
    pass port-skew-clk-slow: skew 33.7 ps over 2822 port registers (367.8 to 401.5 ps), bar 35.6 ps
    19 passed, 0 failed
+
+Eighth to tenth runs
+--------------------
+
+The landing check at commit c8ff67e (route-13's flow and records) failed 8 of its 19 steps after 1,788
+seconds: the extraction step stopped when the disk was full (a write error on the routed SPEF), and the
+seven steps that read the extraction failed after it. The landing check's own build takes about 5 GB
+(below); the disk was most likely filled by the build folders of earlier trial and sign-off runs that
+had been left on the machine.
+
+The same commit, in a clean clone with an empty build folder, alone on a machine with 119 GB free,
+passed 19 of 19 steps in 19.0 minutes and left a build folder of 5.0 GB.
+
+At commit e894c79 (route-15's flow) the landing check ran in a clean clone beside run signoff-8's flow,
+8 threads each, and passed 19 of 19 steps in 21.6 minutes; its build folder took 5.0 GB:
+
+.. code-block:: text
+
+   pass route: global route left no congested gcell before detailed routing
+   pass route: the router left no violation
+   19 passed, 0 failed
+
+Trial and sign-off builds are removed from the machine before a stop.
