@@ -106,17 +106,18 @@ is too; each stack has four cuts in a row where it had five, and the cut resista
 a quarter. The whole sign-off runs signoff-4 (route-10) and signoff-5 (route-11) read the static drop
 with ideal supplies on the 126 M9 pin shapes of each net:
 
-=====================  =====================  =====================  =====================  =====================
-Rail                   signoff-2 (route-5)    signoff-4 (route-10)   signoff-5 (route-11)   signoff-6 (route-13)
-=====================  =====================  =====================  =====================  =====================
-VDD                    1.95%                  2.55%, 17.8 mV         2.55%, 17.9 mV         1.55%, 10.9 mV
-VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV         1.89%, 13.2 mV         1.86%, 13.0 mV
-=====================  =====================  =====================  =====================  =====================
+=====================  =====================  =====================  =====================  =====================  =====================
+Rail                   signoff-2 (route-5)    signoff-4 (route-10)   signoff-5 (route-11)   signoff-6 (route-13)   signoff-8 (route-15)
+=====================  =====================  =====================  =====================  =====================  =====================
+VDD                    1.95%                  2.55%, 17.8 mV         2.55%, 17.9 mV         1.55%, 10.9 mV         1.55%, 10.9 mV
+VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV         1.89%, 13.2 mV         1.86%, 13.0 mV         1.79%, 12.5 mV
+=====================  =====================  =====================  =====================  =====================  =====================
 
 Both rails stay under the 2.7% aimed at and the specification's 3%. VDD rose by 0.6 points with the
 fewer cuts; VSS fell, for a reason that these runs do not show (the route and the hold buffers also
 changed between route-5 and route-10). On route-13 the south macros stand over a band of wires (grid
 script unchanged); signoff-6 reads the drop over 129 M9 pin shapes of each net where signoff-5 read 126,
 and VDD falls by one point. Which pairs were added, and where VDD's worst point lay on each layout, were
-not traced.
+not traced. Route-15 keeps route-13's grid; signoff-8 reads VDD's worst point at the link memory
+(285.7, 109.3 um) and VSS's at a macro clock drive buffer (319.5, 135.0 um).
 

@@ -90,3 +90,5 @@ gr-14h,global route (trial): route-13 and the cells moved out of the congested g
 route-14t,detailed route (trial): the flow of efc64e7 (cells moved out of the congested gcells after global route) in the working build,0.010,,0.006,0,0,,global-route.rst
 route-14,detailed route: route-13's flow with the cells moved out of congested gcells after global route (efc64e7); tm_ac_out_tready drove an OR gate,0.010,0.0,0.006,0,0,,global-route.rst
 signoff-7,make signoff from a clean checkout of efc64e7 on route-14; stopped after electrical failed (port_buffers: tm_ac_out_tready),,,,0,0,,signoff.rst
+route-15,detailed route: route-14's flow with the signal ports' nets kept from global route on and the congested-gcell step keeping its blockages (e894c79),0.020,0.0,0.007,0,0,,global-route.rst
+signoff-8,make signoff from a clean checkout of e894c79 on route-15 (both modes); SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst

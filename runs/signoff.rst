@@ -441,6 +441,73 @@ the others that had not reported were not run to the end, and the lock check was
 the checkout had no copy of the locked limits beside it. Its figures were not taken into
 ``runs/signoff.csv``, which holds signoff-6's until the next whole run.
 
+Eighth run (signoff-8)
+----------------------
+
+Run signoff-8 is ``make signoff`` from a clean checkout of commit e894c79, on 8 threads for the flow and
+6 cores for the sign-off command, with ``--record``; the landing check ran in another clean checkout
+beside its flow for 22 minutes. It built layout route-15 from the frozen RTL: route-14's flow with the
+nets of the signal ports kept as they are from global route on, and the step that clears congested
+gcells keeping its blockages (global-route record); its DEF has the SHA-256 beginning ``02285b7e``.
+Global route started detailed routing with no congested gcell, and the router left no violation. The
+run took 1 hour 22 minutes (14:14 to 15:36), of which the flow and the views took about 18 minutes
+before the sign-off command started. ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 781 s
+   PASS  slack        36 of 36 items passed, 790 s
+   PASS  ir           2 of 2 items passed, 1415 s
+   PASS  gatesim      24 of 24 items passed, 2096 s
+   PASS  mutants      2 of 2 items passed, 3484 s
+   PASS  clocks       16 of 16 items passed, 3593 s
+   PASS  drc          3 of 3 items passed, 3814 s
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 246779 markers lie in 20 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=311.45 period_ns=0.71111 setup_slack_ns=0.018013 hold_slack_ns=0.006456
+   SIGNOFF PASS goldeneye_pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+================================  ===============================  ===============================
+Check                             signoff-6 (route-13)             signoff-8 (route-15)
+================================  ===============================  ===============================
+setup, SS, ``func``               +5.5 ps                          +18.0 ps
+hold, SS / TT / FF                +21.1 / +11.7 / +6.5 ps          +21.0 / +11.9 / +6.5 ps
+port skew, most from the mean     passed (16 of 16 clock items)    17.5 ps at SS, 15.1 at TT, 13.6
+(at most 35.6 ps)                                                  at FF (16 of 16 clock items)
+clock slew at TT (at most 60 ps)  passed                           34.4 ps
+static IR drop, VDD / VSS         1.55% (10.9 mV) / 1.86%          1.55% (10.9 mV) / 1.79%
+                                  (13.0 mV)                        (12.5 mV)
+DRC beyond stock blocks           none (243,986 markers in 20      none (246,779 markers in 20
+                                  stock rules)                     stock rules)
+router violations, opens, shorts  0                                0 (119,769 signal nets)
+gate-level simulation             24 runs, passed                  24 runs, passed
+mutants                           28 of 30, 19 of 20 (survivors    28 of 30, 19 of 20 (survivors
+                                  18, 25, 107)                     18, 25, 107)
+power at TT over the workload     311.5 mW                         311.4 mW
+cell area                         21,577 um2                       21,614 um2
+================================  ===============================  ===============================
+
+The worst setup path at SS is an input into its skid buffer, ``tm_in_tkeep[24]`` into
+``u_tm_in_skid.skid_data[51]``, as on route-13; the worst hold at FF is ``apb_pwdata[24]`` into
+``u_apb.req_wdata[24]``. The project's own steps of the same run all passed on route-15: the views
+check (every model within 2.78, 2.79 and 2.85 ps of the routed block at SS, TT and FF, 46 port groups),
+routed timing on sign-off's extraction (setup +20 ps at SS, hold +7 ps at FF), the clock report (port
+registers 24.9 ps at SS and 20.6 ps at FF; macros 27.5 to 67.5 ps ahead, median 43.6), the SLVT share,
+floorplan and chains (utilization 65.2% over the L), scan shift through all 16 chains, the four-state
+reset run, the latency benches on the unit netlists and on the routed netlist (4 and 5 cycles), and the
+netlist proof.
+
+What the change cost and gained against signoff-6: setup at SS rose by 12.5 ps and hold is unchanged;
+VSS's drop fell by 0.07 points; 324 more hold buffers in the flow's logs (6,529 against 6,205) and 37 um2
+more cell area; and global route now starts detailed routing with no congested gcell (route-13: 3
+edges). The memory macros' timing and power rest on their typical-only views and stated figures, so the
+slack at macro pins, the power and the drop are estimates, as in the earlier runs.
+
+Not run in signoff-8: the ``shift`` mode's clock report; DRC on the windows outside this run's one draw
+(1,293 of the 1,617 on route-15).
+
 Release run (release-1) and release 1.0
 ----------------------------------------
 
