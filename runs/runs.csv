@@ -92,3 +92,4 @@ route-14,detailed route: route-13's flow with the cells moved out of congested g
 signoff-7,make signoff from a clean checkout of efc64e7 on route-14; stopped after electrical failed (port_buffers: tm_ac_out_tready),,,,0,0,,signoff.rst
 route-15,detailed route: route-14's flow with the signal ports' nets kept from global route on and the congested-gcell step keeping its blockages (e894c79),0.020,0.0,0.007,0,0,,global-route.rst
 signoff-8,make signoff from a clean checkout of e894c79 on route-15 (both modes); SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst
+release-2,signoff run --release on 68ffbcf (route-15) in signoff-8's checkout; SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst

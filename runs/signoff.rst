@@ -534,3 +534,28 @@ Its figures equal signoff-5's. Commit 85ad09f carries the tag ``v1.0``: release 
 from the frozen RTL, signed off by signoff-5 (``make signoff`` from a clean checkout, with the project's
 own steps) and release-1. The project's own steps were not run again in release-1; they ran in
 signoff-5 on the same flow inputs.
+
+Release run (release-2) and release 1.1
+---------------------------------------
+
+Run release-2 is ``signoff run signoff/goldeneye_pwe.toml --release -j 12`` on commit 68ffbcf, which
+adds signoff-8's record and documents to e894c79 and changes no input of the flow. It ran in signoff-8's
+clean checkout, brought forward to 68ffbcf, where ``make final views`` first found every stage's inputs
+unchanged; it judged that checkout's route-15. It took 57 minutes (16:08 to 17:05) with nothing else
+running, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 603 s
+   PASS  slack        36 of 36 items passed, 610 s
+   PASS  drc          3 of 3 items passed, 1860 s
+   PASS  clocks       16 of 16 items passed, 3420 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=311.45 period_ns=0.71111 setup_slack_ns=0.018013 hold_slack_ns=0.006456
+   SIGNOFF PASS goldeneye_pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-8's. Commit 68ffbcf is release 1.1: layout route-15 from the frozen RTL,
+signed off by signoff-8 (``make signoff`` from a clean checkout, with the project's own steps) and
+release-2. The project's own steps were not run again in release-2; they ran in signoff-8 on the same
+flow inputs.
