@@ -13,7 +13,8 @@ Port           Width  Dir  Description
 =============  =====  ===  ===================================================================
 ``clk``        1      in   main clock, 1.40625 GHz (711.1 ps), for every stream port
 ``rst_n``      1      in   reset of the ``clk`` domain, active low, asynchronous to ``clk``
-``pclk``       1      in   APB clock, 100 MHz (10 ns), asynchronous to ``clk``
+``pclk``       1      in   APB clock, 100 MHz (10 ns), asynchronous to ``clk``, may stop between
+                           accesses
 ``presetn``    1      in   reset of the ``pclk`` domain, active low, asynchronous to ``pclk``
 ``scan_en``    1      in   scan shift enable, also opens each clock gate, 0 in functional mode
 ``test_mode``  1      in   bypasses both reset synchronizers, 0 in functional mode
@@ -93,8 +94,9 @@ Both traffic-manager outputs carry the forwarding descriptor in ``tuser[41:2]``.
 Bits     Field          Value
 =======  =============  ==================================================================
 [2]      flood          1 for a flood through the traffic manager, 0 for known unicast
-[13:3]   destination    the unicast destination {is_pw, number}, or on a flood the
-                        destination lookup's entry on a hit, else 0, to be ignored
+[13:3]   destination    the unicast destination {is_pw, number}; on a flood the instance's
+                        fixed destination when it is point to point, else the destination
+                        lookup's entry on a hit (short frames too) or 0, to be ignored
 [21:14]  instance       VPLS instance of the frame
 [29:22]  flood list     flood list of the instance, on each frame
 [30]     split horizon  1 on each frame of ``tm_pw_out``, 0 on each frame of ``tm_ac_out``
@@ -194,7 +196,10 @@ Bits   Field         Meaning
 31:19  zero          written as 0, read as written
 39:32  instance      VPLS instance of the pseudowire's frames
 40     learn         the MAC table may learn source addresses from this pseudowire
-41     sequencing    sequence checking and reordering enabled
+41     sequencing    sequence checking and reordering enabled. Frames buffered when
+                     sequencing is switched off stay until the gap timer, the nearly-full
+                     rule or a sequence command releases them in order, and later frames
+                     pass at once.
 42     control_word  a 4-byte control word follows the bottom label
 62:43  zero          written as 0
 63     valid         the pseudowire is configured, and frames of one that is not are
@@ -204,11 +209,14 @@ Bits   Field         Meaning
 Bits 63:32 are the configuration fields and bits 31:0 the sequence field. While the pseudowire holds a
 reorder context, a read shows the context's live expected number and stale run in bits 31:0. A sequence
 command on a pseudowire that holds a context first flushes it in order, as a resynchronization does,
-and then writes the field. Its ``TABLE_CMD`` write completes when the flush has started, and a sequence
-command for a pseudowire that is already being flushed waits. The owner answers a table 0 request 5 to 8
-cycles after it sees it, and later while traffic or a flush holds the context pipeline. The context
-memories are not cleared by reset and are undefined after power-up. Software sets up a pseudowire with a
-configuration write and then a sequence command, normally with expected = 1 and stale run = 0.
+and then writes the field. A frame classed before the command keeps its class, and a clean stale one
+counts at its last beat in the run that the command wrote. A flush ends when its last release is
+decided, before its frames have left. The command's ``TABLE_CMD`` write completes when the flush has
+started, and a sequence command for a pseudowire that is already being flushed waits. The owner answers
+a table 0 request 5 to 8 cycles after it sees it, and later while traffic or a flush holds the context
+pipeline. The context memories are not cleared by reset and are undefined after power-up. Software sets
+up a pseudowire with a configuration write and then a sequence command, normally with expected = 1 and
+stale run = 0.
 
 Reordering
 ~~~~~~~~~~
@@ -216,15 +224,16 @@ Reordering
 The classes of a sequenced frame and the rules that follow from them are given in Goldeneye-PWE
 specification, section Sequence numbers and reordering. Each frame passed by the decap is counted once
 more by the reorder unit, with the events listed under Counters, and a held frame is counted only at its
-end.
+end. A buffered frame dropped at release is also counted by ``EV_REORDER_ERROR_DROP``, and the eighth
+stale frame also by ``EV_REORDER_RESYNC``.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
 In-order frames of 82 bytes (inner frames of 60 bytes with a control word) are taken at about 5.2 cycles
-a frame, 222 Gb/s counted with 20 bytes of preamble and gap, and longer frames at close to one beat a
-cycle. ``net_in_tready`` falls for one cycle after a frame of one beat, because each frame takes at
-least two cycles. It also falls in these cases.
+a frame, 222 Gb/s counted with 20 bytes of preamble and gap. Frames of one beat back to back are taken at
+about 2.6 cycles a frame, and a frame of n beats at n + 4 cycles or fewer. ``net_in_tready`` also falls
+in these cases.
 
 * The buffer's writer meets a bank read twice while its wait buffer is full.
 * A frame whose outcome depends on its last beat is received, which is a stale or held frame, or a frame
@@ -313,8 +322,7 @@ Position            Field                 Value
 Fields are big-endian and wrap at 16 bits. All other template bytes are copied unchanged, the UDP source
 port and the IPv4 identification, flags, TTL, protocol and addresses included. The checksum is the one's
 complement of the one's complement sum of the ten 16-bit words {byte *o* + 2\ *k*, byte *o* + 2\ *k* + 1}
-(*k* = 0 to 9) of the template, with word 1 replaced by *T* and word 5 by 0. It is 0x0000 only when all
-ten words are 0.
+(*k* = 0 to 9) of the template, with word 1 replaced by *T* and word 5 by 0.
 
 The output frame has *H* bytes more than the input and can take two beats more. Its error bit
 is the input's, on the last beat.
@@ -345,8 +353,9 @@ context with valid = 0              dropped whole, no number                    
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-The first output beat of a frame leaves the encap 8 cycles after the first input beat is taken there,
-and each skid buffer at the ports adds one cycle. The encap sends one beat a cycle while it has frames.
+``net_out_tvalid`` rises 9 cycles after the edge at which ``tm_in`` takes the first beat of a frame when
+the encap is idle. The encap sends one beat a cycle within a frame and idles at most two cycles between
+frames, besides the stalls below.
 The encap takes no beat in the cycle after every first beat, in a cycle in which an APB context
 operation takes its context pipeline, while its 5-beat buffer is full and while three frames wait for
 their template read. Each of these stalls reaches ``tm_in_tready`` through the skid buffer, one cycle
@@ -390,7 +399,7 @@ Without contention ``tm_ac_out_tvalid`` rises 11 cycles after the edge at which 
 first beat, and the earliest ``tm_ac_out`` transfer is at the twelfth edge. Contention with the other
 stream adds up to 2 cycles. Each receive path holds up to 12 beats and 4 frames between its input and
 its output. The lookup slots serve one frame every 2 cycles in all, so with 64-byte frames back to back
-on both inputs each side gets one frame every 4 cycles, about 315 Gb/s of line rate. At 200 Gb/s a side
+on both inputs each side gets one frame every 4 cycles, about 236 Gb/s of line rate. At 200 Gb/s a side
 a 64-byte frame arrives every 4.73 cycles, the slots are 85% used and no input stalls. Frames of 1,518
 bytes pass at one beat a cycle.
 
@@ -406,8 +415,9 @@ a static entry, or on an entry of age 0 with the same destination, makes none.
 A candidate {key, S} waits in a holding register of its path until the frame's last beat has entered the
 resolver, and is discarded without an event if that beat is errored. The two holding registers then push
 into a learn queue of 4 entries, one at a time. A push equal to a pending entry is discarded without an
-event, and a push into a full queue is dropped and counted (``EV_LEARN_QUEUE_DROP``). Queued entries are
-not affected by a later change of ``learn_enable`` or of the instance entry.
+event, even into a full queue, and any other push into a full queue is dropped and counted
+(``EV_LEARN_QUEUE_DROP``). Queued entries are not affected by a later change of ``learn_enable`` or of
+the instance entry.
 
 A learn reads its set by key in a free lookup slot and then writes as this table gives.
 
@@ -416,7 +426,7 @@ Read result                            Write                                    
 =====================================  =============================================================  ========================
 hit, static                            none                                                           none
 hit, same destination, age 0           none                                                           none
-hit, same destination, age not 0       the same entry with age 0 (refresh)                            none
+hit, same destination, age not 0       the same entry with age 0, reserved bits kept (refresh)        none
 hit, other destination                 that way: key, S, age 0, valid, not static ``EV_LEARN_WRITE``
                                        (move)
 miss, a way invalid                    the lowest invalid way                                         ``EV_LEARN_WRITE``
@@ -425,7 +435,7 @@ miss, four valid ways, not all static  the way that is not static with the      
 miss, four static ways                 none                                                           ``EV_LEARN_STATIC_DROP``
 =====================================  =============================================================  ========================
 
-A learned entry has its reserved bits and its static bit at 0.
+A learn or a move writes the reserved bits and the static bit 0.
 
 With ``AGE_PERIOD`` = *P* above 0, an ageing step is due every *P* cycles. A step that is due but not yet
 served is not counted twice, and ageing slows down under load. A step handles one entry, at the index
@@ -458,7 +468,8 @@ The slave is timed to the ``pclk`` edge with 4 ns of the 10-ns cycle outside the
 
 The slave takes a transfer only at a ``pclk`` edge that samples its access phase, and a setup phase
 alone starts nothing. ``apb_pready`` is set only in answer to a sampled access phase, so it is 1 only in
-an access-phase cycle, for one cycle a transfer.
+an access-phase cycle, or in the cycle after a master leaves the access that it answers, as at
+``presetn``. It is 1 for one cycle a transfer.
 
 Each access is handed to ``clk``. The setup phase is sampled at a ``pclk`` edge E0 and the access phase
 at E1, where the slave raises its request with the address, direction and data held. The ``clk`` side
@@ -563,16 +574,16 @@ MAC entry (table 3)
 
 Way *w* of a row is held in two macros, bits 38:0 and bits 77:39.
 
-=====  ===========  ==========================================================
+=====  ===========  ===================================================================
 Bits   Field        Meaning
-=====  ===========  ==========================================================
+=====  ===========  ===================================================================
 0      valid        the entry can match
 1      static       never aged, never moved or refreshed by learning
 3:2    age          0 for fresh
 14:4   destination  {is_pw, number}
-21:15  reserved     stored as written by APB, written 0 by learning, no effect
+21:15  reserved     stored as written by APB, written 0 by a learn or a move, no effect
 77:22  key          77:70 instance, 69:22 MAC
-=====  ===========  ==========================================================
+=====  ===========  ===================================================================
 
 An entry matches a key when it is valid and bits 77:22 equal the key. The reserved bits are not
 compared. If software writes two valid matching ways, the lower way wins.
@@ -636,7 +647,8 @@ access is performed, about 3 ``clk`` cycles after E1.
 4    ``EV_REORDER_IN_ORDER``    frame passed at once in order, or not sequenced
 5    ``EV_REORDER_BUFFERED``    frame buffered for reordering
 6    ``EV_REORDER_STALE_DROP``  stale or duplicate frame dropped
-7    ``EV_REORDER_RESYNC``      resynchronization by a held frame with a clean last beat
+7    ``EV_REORDER_RESYNC``      resynchronization by a held frame or by the eighth stale frame,
+                                with a clean last beat
 8    ``EV_REORDER_TIMEOUT``     gap skipped by its timer
 9    ``EV_REORDER_NO_CONTEXT``  in-window frame forwarded because no reorder context is free
 10   ``EV_REORDER_FULL_SKIP``   gap skipped because fewer than 64 chunks are free
@@ -765,12 +777,14 @@ APB write of a context during traffic
 
 A write of a receive or transmit context is served in a free slot of the context pipeline, under the same
 compare as the frames, and a frame always sees one whole context word. A frame accepted after the write
-completes uses the new configuration, and a frame accepted before the request was taken uses the old one.
-For a frame in between either is correct. A buffered frame keeps the instance and learn bits of its own
-decision, even when it leaves after a configuration write. A write without the sequence command replaces
-only the configuration fields and a frame's update replaces only the sequence field, so neither is lost,
-in either order, and the sequence continues across the write. The sequence command writes only the
-sequence field, and the next sequenced frame accepted after it uses its successor.
+completes uses the new configuration. For a transmit context, a frame accepted before the request was
+taken uses the old one, and for a frame in between either is correct. A receive context is read when the
+frame's header reaches the reorder unit, so its order with any frame accepted before the write completes
+is free. A buffered frame keeps the instance and learn bits of its own decision, even when it leaves
+after a configuration write. A write without the sequence command replaces only the configuration fields
+and a frame's update replaces only the sequence field, so neither is lost, in either order, and the
+sequence continues across the write. The sequence command writes only the sequence field, and the next
+sequenced frame accepted after it uses its successor.
 
 APB write of another table during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -800,7 +814,8 @@ free for it and for every other frame still being written. When fewer than 64 ch
 context can release, the context taken longest ago among those waiting on a gap skips it and releases
 its next frames (``EV_REORDER_FULL_SKIP``). Frames of the skipped gap that arrive later are stale. A
 buffered frame longer than 16,384 bytes is cut where the buffer runs out and dropped at release
-(``EV_REORDER_ERROR_DROP``).
+(``EV_REORDER_ERROR_DROP``). A released frame's chunks become free as it is read out, so further gaps can
+be skipped while released frames wait to leave.
 
 All reorder contexts busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -621,7 +621,8 @@ flops. No chain mixes clocks. Both clocks run at 10 ns in ``shift``. Flops are s
 flops after the floorplan and stitched by location after global placement, and ``scan_out`` is tied
 low in the RTL until then. No chain ends on the first stage of a synchronizer. Each register has a
 synchronous reset, because no scan flop of the kit has an asynchronous one. The reset synchronizers
-are not scanned, and the reset bypass of ``test_mode`` has its own crossing entry in ``shift``.
+are not scanned. Sign-off searches crossings in ``func`` alone, so the reset bypass of ``test_mode`` has
+no crossing entry, and the scan-shift simulation shifts every chain through it.
 
 Power grid
 ----------
