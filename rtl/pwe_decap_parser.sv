@@ -220,15 +220,15 @@ module pwe_decap_parser (
   end
 
   // pseudowire from the bottom label
-  logic [20:0] difference;
+  logic [19:0] difference;
 
-  assign difference = {1'b0, parsed_label} - {1'b0, label_base};
+  assign difference = parsed_label - label_base;
 
   assign head_valid = parsed_valid && resolved;
   assign head_header_ok = parsed_ok;
   assign head_short = short;
   assign head_short_word = short_word;
-  assign head_label_ok = difference[20:10] == 11'd0;
+  assign head_label_ok = difference[19:10] == 10'd0;
   assign head_length = parsed_length;
   assign head_nibble = parsed_nibble;
   assign head_number = parsed_number;

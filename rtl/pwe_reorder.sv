@@ -94,6 +94,7 @@ module pwe_reorder #(
   logic [7:0] request_chunk;
   logic [9:0] request_pseudowire;
   logic [2:0] request_count;
+  logic [CONTEXTS-1:0] unread;
   logic tail_valid;
   logic tail_error;
   logic input_tail_valid;
@@ -163,6 +164,7 @@ module pwe_reorder #(
     .release_chunk(request_chunk),
     .release_pseudowire(request_pseudowire),
     .release_count(request_count),
+    .unread(unread),
     .tail_valid(tail_valid),
     .tail_error(tail_error),
     .tail_chain(writer_tail_chain),
@@ -372,6 +374,7 @@ module pwe_reorder #(
     .request_chunk(request_chunk),
     .request_pseudowire(request_pseudowire),
     .request_count(request_count),
+    .unread(unread),
     .release_valid(release_valid),
     .release_announced(release_announced),
     .release_chunk(release_chunk),

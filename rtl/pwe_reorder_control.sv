@@ -58,6 +58,7 @@ module pwe_reorder_control #(
   output logic [7:0] release_chunk,
   output logic [9:0] release_pseudowire,
   input  logic [2:0] release_count,
+  input  logic [CONTEXTS-1:0] unread,
 
   // writer and buffer
   input  logic tail_valid,
@@ -510,7 +511,7 @@ module pwe_reorder_control #(
 
   logic [7:0] free_lowest;
 
-  assign free_lowest = lowest(128'(context_free) & ~128'(excluded));
+  assign free_lowest = lowest(128'(context_free) & ~128'(unread) & ~128'(excluded));
   assign x_free_valid = free_lowest[7];
   assign x_free = CONTEXT_BITS'(free_lowest[6:0]);
 
@@ -525,6 +526,8 @@ module pwe_reorder_control #(
   logic [63:0] y1_word;
   logic y1_free_valid;
   logic [CONTEXT_BITS-1:0] y1_free;
+  logic ahead_valid;
+  logic [CONTEXT_BITS-1:0] ahead_free;
 
   always_ff @(posedge clk) begin
     y1_hit <= x_hit;
@@ -537,6 +540,8 @@ module pwe_reorder_control #(
     y1_word <= fetched_word;
     y1_free_valid <= x_free_valid;
     y1_free <= x_free;
+    ahead_valid <= y2_valid && y2_free_valid;
+    ahead_free <= y2_free;
   end
 
 
@@ -694,6 +699,7 @@ module pwe_reorder_control #(
   logic y1_abort;
   logic [1:0] tail_kind_now;
   logic resync_now;
+  logic held_arriving;
 
   assign own_flush = a_hit && flush_active && flush_context == a_context;
   assign head_store = sequenced && (in_window || beyond);
@@ -703,6 +709,10 @@ module pwe_reorder_control #(
   assign room_buffer = 12'(free_count) >= 12'(FRAME_CHUNKS) * (12'(storing) + 12'(wb_storing) + 12'd1);
   assign tail_kind_now = tail_kind;
   assign resync_now = !y1_op.payload[9] && (tail_kind_now == TAIL_HOLD ? y1_op.payload[8] : tail_kind_now == TAIL_STALE && base_stale == 3'd7);
+
+  // A sequence command waits for a held frame of its pseudowire, whose resynchronization
+  // after the command's flush would find no context and overwrite the command's number.
+  assign held_arriving = tail_pending && tail_kind == TAIL_HOLD && tail_pseudowire == y1_op.pseudowire;
 
   always_comb begin
     y1_squash = y1_op.kind == KIND_HEAD && y1_op.epoch != epoch;
@@ -715,13 +725,19 @@ module pwe_reorder_control #(
         y1_abort = resync_now && (a_hit ? flush_active : !room_release);
       end
       KIND_SEQUENCE: begin
-        y1_abort = a_hit && flush_active;
+        y1_abort = a_hit && (flush_active || held_arriving);
       end
       default: begin
         y1_abort = 1'b0;
       end
     endcase
   end
+
+  // The search leaves out the context that the operation ahead found free, which is still
+  // free unless that operation took it.
+  logic ahead_kept;
+
+  assign ahead_kept = ahead_valid && !allocated;
 
   // y2 registers
   logic y2_squash;
@@ -772,8 +788,8 @@ module pwe_reorder_control #(
     y2_gap_found <= gap_found;
     y2_empties <= wb_applies ? write_present[63:1] == 63'd0 : y1_present[63:1] == 63'd0;
     y2_own_flush <= own_flush;
-    y2_free_valid <= y1_free_valid;
-    y2_free <= y1_free;
+    y2_free_valid <= y1_free_valid || ahead_kept;
+    y2_free <= y1_free_valid ? y1_free : ahead_free;
   end
 
   // decision

@@ -23,6 +23,7 @@ module pwe_slot_pointers #(
   input  logic [7:0] request_chunk,
   input  logic [9:0] request_pseudowire,
   output logic [2:0] request_count,
+  output logic [CONTEXTS-1:0] unread,
 
   // releases for the reader
   output logic release_valid,
@@ -69,6 +70,60 @@ module pwe_slot_pointers #(
   );
 
   assign {queue_direct, queue_announced, queue_context, queue_slot, queue_chunk, queue_pseudowire} = queue_entry;
+
+  // queued slot-pointer reads
+  logic [3:0] queued_read;
+  logic [CONTEXT_BITS-1:0] queued_context [4];
+  logic [5:0] queued_slot [4];
+  logic [1:0] push_index;
+  logic [1:0] pop_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_read <= '0;
+      push_index <= '0;
+      pop_index <= '0;
+    end else begin
+      if (queue_take) begin
+        queued_read[pop_index] <= 1'b0;
+        pop_index <= pop_index + 2'd1;
+      end
+      if (request_valid) begin
+        queued_read[push_index] <= !request_direct;
+        push_index <= push_index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      queued_context[push_index] <= request_context;
+      queued_slot[push_index] <= request_slot;
+    end
+  end
+
+  // A context is freed when its last release is decided, before that release reads its
+  // slot pointer, so it is kept out of the free-context search until the read leaves the queue.
+  logic [CONTEXTS-1:0] next_unread;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      next_unread[c] = request_valid && !request_direct && request_context == CONTEXT_BITS'(c);
+      for (int i = 0; i < 4; i++) begin
+        if (queued_read[i] && queued_context[i] == CONTEXT_BITS'(c)) begin
+          next_unread[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+    end else begin
+      unread <= next_unread;
+    end
+  end
 
   // read, capture and merge stages
   logic s0_valid;
@@ -119,6 +174,7 @@ module pwe_slot_pointers #(
   logic [MACRO_BITS-1:0] write_macro;
   logic [MACRO_BITS-1:0] queue_macro;
   logic queue_blocked;
+  logic write_conflict;
 
   function automatic logic [MACRO_BITS-1:0] macro_of(input logic [CONTEXT_BITS-1:0] context_id);
     macro_of = MACRO_BITS'(context_id >> 5);
@@ -129,7 +185,19 @@ module pwe_slot_pointers #(
   assign in_flight = 3'(s0_valid && !s0_write) + 3'(s1_valid && !s1_write) + 3'(s2_valid && !s2_write);
   assign write_busy = (s0_valid && s0_write) || (s1_valid && s1_write) || (s2_valid && s2_write) || pending_valid;
   assign queue_blocked = !queue_direct && pending_valid && pending_macro == queue_macro;
-  assign issue_write = write_valid && !write_busy;
+
+  // A frame in window can take the slot that a queued release of its context has yet to
+  // read, so its head-chunk write waits for that read.
+  always_comb begin
+    write_conflict = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (queued_read[i] && queued_context[i] == write_context && queued_slot[i] == write_slot) begin
+        write_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign issue_write = write_valid && !write_busy && !write_conflict;
   assign issue_queue = !issue_write && queue_valid && !queue_blocked && in_flight + release_count < 3'd4;
   assign write_ready = issue_write;
   assign queue_take = issue_queue;
