@@ -9,8 +9,10 @@ if {![info exists ::timing_views]} {
 }
 set_load 10 [all_outputs]
 
-# on-chip variation; the SRAM views are typical only, so they get 10%
+# on-chip variation; the SRAM views are typical only, so their arcs and their setup and hold checks get 10%
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram*}]
