@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tests/gate.mk
+include tests/contexts.mk
 
 SIGNOFF_CONFIG := signoff/goldeneye_pwe.toml
 LINT_FILES = $(RTL_FILES) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/*.sv

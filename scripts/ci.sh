@@ -9,6 +9,7 @@ step lint make lint
 
 # the testbench, its mutants and coverage run beside the layout flow
 start bench make bench
+start contexts make contexts
 
 step place make place
 
@@ -34,6 +35,6 @@ start reset-x make reset-x
 start unit-gates make unit-gates
 start latency-final make latency-final
 finish floorplan-check slack grid early routed-slack equivalence clocks scan-shift reset-x unit-gates \
-  latency-final bench
+  latency-final bench contexts
 
 summary

@@ -81,7 +81,6 @@ package pwe_ref_model;
     logic [15:0] expected;
   } rx_context_t;
 
-  localparam int REORDER_CONTEXTS = 33;
   localparam int REORDER_WINDOW = 64;
 
   // decapsulation outcome
@@ -266,7 +265,10 @@ package pwe_ref_model;
       events_high[event_bit] += high;
     endfunction
 
-    function new();
+    int reorder_contexts;
+
+    function new(int reorder_contexts);
+      this.reorder_contexts = reorder_contexts;
       mac = new();
       clk_reset();
     endfunction
@@ -289,6 +291,7 @@ package pwe_ref_model;
         rx_contexts[pw][31:0] = reorder[pw].taken_sequence_half;
       reorder.delete();
       release_busy.delete();
+      flush_waits.delete();
     endfunction
 
     // forwarding of one frame at the resolver; an empty list means a drop
@@ -410,14 +413,40 @@ package pwe_ref_model;
     longint release_busy [int];
     int ordered_count;
 
-    function void rx_context_write(int pw, logic [63:0] data, bit seq, longint at, ref ref_frame out[$]);
+    // a frame still being written when a sequence command flushes its pseudowire, by pseudowire
+    longint flush_waits [int];
+    bit flush_waits_beyond [int];
+
+    // writing and writing_since give the net_in frame on the wire and the cycle of its first beat
+    function void rx_context_write(int pw, logic [63:0] data, bit seq, longint at, ref ref_frame out[$],
+                                   input octets_t writing, input longint writing_since);
       if (!seq) begin
         rx_contexts[pw] = {data[63:32], rx_contexts[pw][31:0]};
         return;
       end
-      if (reorder.exists(pw))
+      if (reorder.exists(pw)) begin
+        if (writing_since >= 0)
+          wait_for_frame(pw, writing, writing_since);
         flush(pw, at, out);
+      end
       rx_contexts[pw] = {rx_contexts[pw][63:32], data[31:0]};
+    endfunction
+
+    // the flush releases that frame in order if it was taken into the buffer
+    function void wait_for_frame(int pw, octets_t bytes, longint first_at);
+      int frame_pw;
+      logic [15:0] number;
+      int header_length;
+      int d;
+      if (decapsulate(bytes, frame_pw, number, header_length) != DECAP_PASS || frame_pw != pw)
+        return;
+      if (!rx_contexts[pw].sequencing || !rx_contexts[pw].control_word || number == 0)
+        return;
+      d = sequence_offset(number, reorder[pw].expected);
+      if (d == 0 || d >= 32768 || reorder[pw].slots.exists(number))
+        return;
+      flush_waits[pw] = first_at;
+      flush_waits_beyond[pw] = d >= REORDER_WINDOW;
     endfunction
 
     // what an apb read of a receive context shows
@@ -614,6 +643,19 @@ package pwe_ref_model;
       h.inst = c.instance_id;
       h.learn = c.learn;
 
+      if (flush_waits.exists(pw) && flush_waits[pw] == first_at) begin
+        if (!flush_waits_beyond[pw])
+          count(pwe_pkg::EV_REORDER_BUFFERED);
+        else if (!error)
+          count(pwe_pkg::EV_REORDER_RESYNC, 0, 1);
+        if (error)
+          count(pwe_pkg::EV_REORDER_ERROR_DROP);
+        else
+          deliver(pw, h, 0, last_at, out);
+        flush_waits.delete(pw);
+        return;
+      end
+
       if (!c.sequencing || !c.control_word || number == 0) begin
         count(pwe_pkg::EV_REORDER_IN_ORDER);
         deliver(pw, h, 1, first_at, out);
@@ -691,7 +733,7 @@ package pwe_ref_model;
 
       // in the window
       if (!reorder.exists(pw)) begin
-        if (reorder.size() >= REORDER_CONTEXTS) begin
+        if (reorder.size() >= reorder_contexts) begin
           count(pwe_pkg::EV_REORDER_NO_CONTEXT);
           deliver(pw, h, 1, first_at, out);
           rx_contexts[pw].expected = next_sequence(number);

@@ -663,10 +663,16 @@ class pwe_tests;
   task set_rx_sequence(input int pw, input logic [15:0] expected, input logic [2:0] stale_run = 0);
     ref_frame out[$];
     rx_context_t c;
+    octets_t writing;
+    longint writing_since = -1;
     c = '0;
     c.expected = expected;
     c.stale_run = stale_run;
-    model.rx_context_write(pw, 64'(c), 1, cycle, out);
+    if (net_source.mid_frame()) begin
+      writing = net_source.frames[0].bytes;
+      writing_since = net_source.frames[0].first_cycle;
+    end
+    model.rx_context_write(pw, 64'(c), 1, cycle, out, writing, writing_since);
     expect_all(pw_board, out);
     table_write(0, pw, 128'(c), 1, 4'h1);
   endtask
@@ -948,6 +954,26 @@ class pwe_tests;
     wait_quiet();
     check_rx_context(19, "after two sequence commands");
 
+    phase("a sequence command during a held frame beyond the window that arrives one beat in five");
+    begin
+      int waited = 0;
+      send_pw(60, 3);
+      send_pw(60, 5);
+      wait_quiet();
+      send_network(pw_frame(60, 201, inner_frame(60, 5000)), 0, 0, 80);
+      while (!(net_source.mid_frame() && net_source.beat_index >= 5) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("frame 201 never reached its fifth beat");
+      set_rx_sequence(60, 1001);
+      wait_quiet();
+      check_rx_context(60, "after a sequence command during a held frame");
+      send_pw(60, 1001);
+      wait_quiet();
+    end
+
     phase("every context busy, then a pseudowire without one loses a frame");
     for (int pw = 20; pw < 20 + REORDER_CONTEXTS; pw++)
       send_pw(pw, 2, 64 + pw);
@@ -979,6 +1005,21 @@ class pwe_tests;
     send_pw(15, 5);
     wait_quiet();
     set_reorder_timeout(0);
+
+    phase("bottom labels below LABEL_BASE: the 20-bit difference names the pseudowire");
+    set_label_base(20'hffff0);
+    send_pw(20, model.rx_contexts[20].expected);
+    send_pw(15, model.rx_contexts[15].expected);
+    send_pw(16, model.rx_contexts[16].expected);
+    send_network(pw_frame(1024, 1, inner_frame(3, 64), 0));
+    wait_quiet(2000);
+    check_event(pwe_pkg::EV_DECAP_FRAME, "decap frames with labels below LABEL_BASE");
+    check_event(pwe_pkg::EV_DECAP_LABEL_DROP, "label drops with labels below LABEL_BASE");
+    if (pw_board.outstanding() != 0) begin
+      fail($sformatf("%0d frames with labels below LABEL_BASE never left", pw_board.outstanding()));
+      pw_board.make_optional();
+    end
+    set_label_base(20'h01000);
 
     phase("header, label and control word drops");
     begin
@@ -1055,6 +1096,118 @@ class pwe_tests;
 
   task check_full_skips(input string what);
     check_event(pwe_pkg::EV_REORDER_FULL_SKIP, what);
+  endtask
+
+  // 32 frames of six chunks behind a gap leave exactly 64 chunks free, and one frame of one chunk more
+  // brings the nearly-full skip
+  task check_chunks_free(input int pw, input string what);
+    logic [15:0] e = model.rx_contexts[pw].expected;
+    send_fill(pw, e + 16'd2, FILL_FRAMES);
+    wait_quiet(20000);
+    wait_clk(400);
+    check_full_skips({what, ": no skip with 64 chunks free"});
+    send_pw(pw, e + 16'(2 + FILL_FRAMES), 60);
+    wait_sources_idle();
+    expect_full_skip(pw);
+    wait_quiet(20000);
+    check_full_skips({what, ": a skip at one chunk more"});
+  endtask
+
+  // tm_pw_out stalls, and a context is given back while its released frames wait
+  task stall_output();
+    tm_pw_ready_pct = 0;
+  endtask
+
+  // a flush that needs more than the stalled path holds ends only once tm_pw_out moves again
+  task end_stall(input int after_cycles);
+    for (int waited = 0; waited < 400 && net_source.busy(); waited++)
+      @(posedge clk);
+    wait_clk(after_cycles);
+    tm_pw_ready_pct = 100;
+  endtask
+
+  // a's frames leave once, in order and before b's late frame, which leaves once after b's frames 1 to 8
+  task context_after_flush(input int a, input int b, input int b_length);
+    set_rx_sequence(a, 1);
+    set_rx_sequence(b, 1);
+    for (int k = 2; k <= 9; k++)
+      send_pw(a, 16'(k), 300);
+    wait_quiet();
+    stall_output();
+    set_rx_sequence(a, 100);
+    send_pw(b, 9, b_length);
+    end_stall(50);
+    for (int k = 1; k <= 8; k++)
+      send_pw(b, 16'(k), 300);
+    wait_quiet();
+    wait_clk(300);
+    check_rx_context(a, "after its flush");
+    check_rx_context(b, "after it took the flushed context");
+  endtask
+
+  typedef enum int {GAP_FILLED, SEQUENCE_COMMAND, GAP_TIMER, BEYOND_WINDOW} context_end_t;
+
+  // frames 256 to 263 wait behind a gap at 255 until the context ends in one of four ways, and the
+  // pseudowire's next frames, last first, take a context again while the released ones wait
+  task context_after_release(input int pw, input context_end_t how);
+    logic [15:0] next = 264;
+    set_rx_sequence(pw, 255);
+    if (how == GAP_TIMER)
+      set_reorder_timeout(2);
+    stall_output();
+    for (int k = 256; k <= 263; k++)
+      send_pw(pw, 16'(k), 1000);
+    wait_sources_idle();
+    wait_clk(20);
+    case (how)
+      GAP_FILLED: send_pw(pw, 255, 60);
+      SEQUENCE_COMMAND: begin
+        set_rx_sequence(pw, 300);
+        next = 300;
+      end
+      GAP_TIMER: begin
+        ref_frame out[$];
+        wait_clk(300);
+        model.skip_gap(pw, cycle, out);
+        expect_all(pw_board, out);
+        set_reorder_timeout(0);
+      end
+      default: begin
+        send_pw(pw, 355);
+        next = 356;
+      end
+    endcase
+    wait_sources_idle();
+    wait_clk(100);
+    for (int k = 8; k >= 1; k--)
+      send_pw(pw, next + 16'(k), 300);
+    end_stall(50);
+    send_pw(pw, next, 300);
+    wait_quiet();
+    wait_clk(300);
+    check_rx_context(pw, $sformatf("after a context taken again, case %s", how.name()));
+  endtask
+
+  // frame 1 releases 2 to 9 while tm_pw_out is stalled and 20 keeps the context, and frames 73 down to 66
+  // arrive at offsets 63 to 56, into the slots of those releases
+  task slot_after_release(input int pw);
+    set_rx_sequence(pw, 1);
+    for (int k = 2; k <= 9; k++)
+      send_pw(pw, 16'(k), 300);
+    send_pw(pw, 20, 300);
+    wait_quiet();
+    stall_output();
+    send_pw(pw, 1, 300);
+    wait_sources_idle();
+    wait_clk(20);
+    for (int k = 73; k >= 66; k--)
+      send_pw(pw, 16'(k), 300);
+    end_stall(50);
+    wait_quiet();
+    set_rx_sequence(pw, 100);
+    wait_quiet();
+    wait_clk(300);
+    check_rx_context(pw, "after frames took the slots of releases still to be read");
   endtask
 
   // buffer nearly full: admission at 64 free chunks, the nearly-full skip, a frame cut short
@@ -1178,6 +1331,22 @@ class pwe_tests;
       check_rx_context(pw, "after the buffer tests");
     for (int pw = 60; pw < 63; pw++)
       check_rx_context(pw, "after the rounds of two contexts");
+
+    phase("a context given back by a flush while tm_pw_out is stalled is taken by another pseudowire");
+    for (int pw = 70; pw < 76; pw++)
+      set_rx_context(pw, rx_entry(1, 1, 1, 1, 1));
+    context_after_flush(70, 71, 300);
+    context_after_flush(72, 73, 8000);
+    check_chunks_free(74, "after contexts taken again");
+
+    phase("a context given back while tm_pw_out is stalled is taken again by its own pseudowire");
+    for (int how = GAP_FILLED; how <= BEYOND_WINDOW; how++)
+      context_after_release(75, context_end_t'(how));
+    check_chunks_free(74, "after one pseudowire took its context again");
+
+    phase("frames take the slots of releases that wait while tm_pw_out is stalled");
+    slot_after_release(75);
+    check_chunks_free(74, "after frames took the slots of waiting releases");
     check_reorder_counters();
   endtask
 
@@ -1190,6 +1359,47 @@ class pwe_tests;
         pws.push_back(256 * m + (255 ^ (1 << k)));
     end
   endfunction
+
+  // bursts of frame 2 on one pseudowire more than there are contexts, each ended by the frames 1, or by
+  // sequence commands in every eighth
+  task test_bursts();
+    int count = REORDER_CONTEXTS + 1;
+    watchdog_cycles = 400000;
+    setup_network(0, count);
+    for (int pw = 100; pw < 105; pw++)
+      set_rx_context(pw, rx_entry(1, 1, 1, 1, 1));
+    set_ready(100);
+
+    phase($sformatf("bursts of %0d frames: %0d buffered, only the last one forwarded at once", count,
+                    REORDER_CONTEXTS));
+    for (int burst = 0; burst < 24; burst++) begin
+      logic [15:0] next [int];
+      next.delete();
+      for (int i = 0; i < count; i++) begin
+        int pw = (burst * 7 + i) % count;
+        next[pw] = model.rx_contexts[pw].expected;
+        send_pw(pw, next[pw] + 16'd1, 60, (burst + i) % 8);
+      end
+      wait_quiet(5000);
+      check_event(pwe_pkg::EV_REORDER_NO_CONTEXT, $sformatf("no context after burst %0d", burst));
+      check_event(pwe_pkg::EV_REORDER_BUFFERED, $sformatf("buffered after burst %0d", burst));
+      if (burst % 8 == 7) begin
+        foreach (next[pw])
+          if (model.reorder.exists(pw))
+            set_rx_sequence(pw, next[pw] + 16'd2);
+      end else begin
+        foreach (next[pw])
+          send_pw(pw, next[pw], 60, pw % 8);
+      end
+      wait_quiet(5000);
+    end
+
+    phase("a context given back by a flush while tm_pw_out is stalled is taken by another pseudowire");
+    context_after_flush(100, 101, 300);
+    context_after_flush(102, 103, 8000);
+    check_chunks_free(104, "after contexts taken again");
+    check_reorder_counters();
+  endtask
 
   // context memories by address, the gap timer of every context, and the second slot-pointer macro
   task test_contexts();
@@ -1955,6 +2165,7 @@ class pwe_tests;
       "reset_apb": test_reset_apb();
       "random": test_random();
       "release": test_release();
+      "bursts": test_bursts();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
