@@ -822,7 +822,8 @@ All reorder contexts busy
 
 An in-window frame of a pseudowire that holds no context, when all contexts are taken, is forwarded at
 once, and the expected number of its pseudowire becomes its number plus 1 (``EV_REORDER_NO_CONTEXT``). A
-frame of the gap that arrives later is stale and is dropped.
+frame of the gap that arrives later is stale and is dropped. A context counts as taken until the head
+chunk of each frame that it released has been read, which waits while ``tm_pw_out`` stalls.
 
 Frame beyond the window and runs of stale frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

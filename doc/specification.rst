@@ -164,7 +164,9 @@ frame is passed at once without a check and changes no state. The offset of a se
 
 The receive context of each pseudowire holds its expected number and its run of stale frames. A
 pseudowire that has frames waiting also holds one of ``REORDER_CONTEXTS`` reorder contexts, taken at its
-first out-of-order frame and given back when nothing is buffered and no flush runs. The contexts sit in
+first out-of-order frame and given back when nothing is buffered and no flush runs. A context given back
+is taken again only once the head chunk of each frame it released has been read, and a frame is
+written into a slot only once the slot's earlier frame has had its head chunk read. The contexts sit in
 flops, because every one is matched against each arriving frame and has its gap timed in parallel. A
 context holds the live expected number and stale run, the state of its 64 slots and its gap timer, and
 its slot pointers give the head chunk of the frame in each slot.
