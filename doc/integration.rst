@@ -18,21 +18,21 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-15, the clock report of run
-signoff-8's steps, on the wires extracted as sign-off extracts them):
+registers, is the latency that the port budgets count from (route-16, the clock report of run
+signoff-9's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   446.4 ps             279.9 ps             432.8 to 472.5 ps (38,259)
-``pclk``  127.7 ps             74.7 ps              126.3 to 128.6 ps (96)
+``clk``   448.1 ps             282.9 ps             431.0 to 484.4 ps (38,355)
+``pclk``  128.0 ps             76.6 ps              126.7 to 129.5 ps (96)
 ========  ===================  ===================  ===============================
 
-The ``clk`` tree is built balanced, so its insertion delay is 57 ps longer at SS than on the layout of
-release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 24.9 ps of each other at SS
-(438.9 to 463.8 ps) and 20.6 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
-signoff-8). The project aims at 35.6 ps for the
-spread. The SRAMs are clocked 27.5 to 67.5 ps ahead of the mean register at SS (13.7 to 42.7 ps at FF).
+The ``clk`` tree is built balanced, so its insertion delay is 58 ps longer at SS than on the layout of
+release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 26.3 ps of each other at SS
+(440.2 to 466.5 ps) and 18.9 ps at FF (2,820 registers), and sign-off's port-skew items pass (run
+signoff-9). The project aims at 35.6 ps for the spread. The SRAMs are clocked 30.6 to 75.2 ps ahead of
+the mean register at SS (5.9 to 41.9 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -252,7 +252,9 @@ of the signoff-5 run, were written and checked in that run: within 2.93 ps at SS
 46 port groups. The views of route-13, the layout of the signoff-6 run, were written and checked in that
 run: within 2.83 ps at SS, 2.85 ps at TT and 2.90 ps at FF over the same 46 port groups. The views of
 route-15, the layout of the signoff-8 run, were written and checked in that run: within 2.78 ps at SS,
-2.79 ps at TT and 2.85 ps at FF over the same 46 port groups.
+2.79 ps at TT and 2.85 ps at FF over the same 46 port groups. The views of route-16, the layout of the
+signoff-9 run, were written and checked in that run: within 2.71 ps at SS, 2.70 ps at TT and 2.72 ps at
+FF over the same 46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by
@@ -274,7 +276,7 @@ Estimates
 ~~~~~~~~~
 
 The kit ships one typical view of each SRAM. The SS and FF sessions read copies of it under their own
-library names, derated by 10%, so every figure of the SS and FF models that passes through an SRAM is
+library names, with its arcs and its setup and hold checks derated by 10%, so every figure of the SS and FF models that passes through an SRAM is
 an estimate. The port arcs pass through none, because every port goes straight to or from a register.
 They depend on the SRAMs only through the typical input capacitance of the SRAM clock pins on the
 tree. The ``minimum_period`` of the clock pin covers every internal path, SRAM paths among them, and is

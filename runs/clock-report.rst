@@ -339,3 +339,24 @@ steps:
 The registers as a whole spread 39.8 ps at SS, and the mean register is 2.2 ps later than on route-14.
 The earliest port registers are the attachment-circuit output's skid registers, the latest the MAC
 table's write-data registers, as on route-14.
+
+Route-16 is route-15's flow on the repaired reorder RTL, with the SRAMs' checks derated by 10%. After
+routing the clock step moved 4 macro taps and then 21 and 15 port registers in its two rounds; two
+macros (the lower MAC way 0 and the lower macro of bank 6) had no tree net within reach of their
+target and kept their taps (the routing stage's log). Its clock report, from ``make check-clocks`` in
+run signoff-9's steps:
+
+.. code-block:: text
+
+   clock_eco: 2809 port registers, mean register 448.1 ps; routed arrival 441.0 to 458.3 ps; 21 moved to another net
+   clock_eco: 2809 port registers, mean register 448.1 ps; routed arrival 441.0 to 458.1 ps; 15 moved to another net
+   pass port-skew-clk-slow: skew 26.3 ps over 2820 port registers (440.2 to 466.5 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 18.9 ps over 2820 port registers (279.8 to 298.8 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 30.6 ps (u_encap.g_template[1].u_sram.u_macro),
+     median 45.4 ps, most 75.2 ps (u_mac_table.g_way[0].u_sram_lo.u_macro), bar 20 to 80 ps
+
+The registers as a whole spread 53.3 ps at SS (route-15 39.8). The latest port register at SS is a
+resolver frame-holding register of stream 0 (466.5 ps), 8.4 ps after the latest that the clock step
+saw, since the step counts 2,809 port registers and the report 2,820; which eleven the step leaves out
+was not traced. The earliest is the first flop of the ``clk`` reset synchronizer (440.2 ps).
+

@@ -458,3 +458,45 @@ cells after routing besides fill and tap        114,703                115,063
 
 The landing check of e894c79 ran in a clean checkout beside signoff-8's flow (8 threads each) and
 passed its 19 steps in 21.6 minutes, its route step with no congested gcell and no router violation.
+
+Route-16
+--------
+
+Route-16 is the flow of commit 822955a, route-15's flow on the repaired reorder RTL and with the SRAMs'
+checks derated by 10% (hold-buffer record). After the repairs of global route the router marked 15
+congested gcells, in the header cluster near x 190 um and beside the slot column near x 289 um. The step
+cleared them in 10 of its 12 rounds and moved 521 cells, by at most 3.8 um, where route-15 needed 7
+rounds and 33 cells:
+
+=====  ==========================  ===================  ====================
+round  cells under new blockages   gcells blocked       gcells marked after
+=====  ==========================  ===================  ====================
+1      43                          22                   9
+2      31                          36                   7
+3      45                          49                   11
+4      45                          60                   6
+5      23                          66                   6
+6      51                          77                   12
+7      160                         115                  7
+8      37                          124                  4
+9      41                          134                  5
+10     45                          145                  0
+=====  ==========================  ===================  ====================
+
+Moving a gcell's cells out often fills the gcell beside it, so the count does not fall round by round,
+and a layout with more crowding could end with a gcell left, which ``make check-route`` fails. Route-16's
+routed figures, from the own steps of run signoff-9 and the router's report:
+
+==============================================  =====================  =====================
+figure                                          route-15               route-16
+==============================================  =====================  =====================
+gcells congested when detailed routing starts   0                      0
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +20 ps                 +5 ps
+routed hold at FF, sign-off's extraction        +7 ps                  +7 ps
+port registers of ``clk``, spread at SS / FF    24.9 / 20.6 ps         26.3 / 18.9 ps
+macros ahead of the mean register at SS         27.5 to 67.5 ps        30.6 to 75.2 ps
+hold buffers (flow's logs)                      6,529                  9,141
+cells after routing besides fill and tap        115,063                119,107
+==============================================  =====================  =====================
+

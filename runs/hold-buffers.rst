@@ -73,15 +73,15 @@ Route-6 to route-11
 Counted from the flow's logs (``RSZ-0032``, one line for each repair); route-5's figures are those of the
 table above, and its count at placement is the rest of its total:
 
-============================  ========  ========  ========  ========  ========  ========  ========
-figure                        route-5   route-6   route-10  route-11  route-13  route-14  route-15
-============================  ========  ========  ========  ========  ========  ========  ========
-hold buffers                  6,256     5,255     6,048     6,227     6,205     6,162     6,529
-at placement                  11        14        14        14        14        14        14
-behind the tree               4,437     3,625     4,102     4,102     4,478     4,478     4,478
-at global route               1,065     1,063     818       818       845       845       1,302
-after routing                 743       553       1,114     1,293     868       825       735
-============================  ========  ========  ========  ========  ========  ========  ========
+============================  ========  ========  ========  ========  ========  ========  ========  ========
+figure                        route-5   route-6   route-10  route-11  route-13  route-14  route-15  route-16
+============================  ========  ========  ========  ========  ========  ========  ========  ========
+hold buffers                  6,256     5,255     6,048     6,227     6,205     6,162     6,529     9,141
+at placement                  11        14        14        14        14        14        14        29
+behind the tree               4,437     3,625     4,102     4,102     4,478     4,478     4,478     6,956
+at global route               1,065     1,063     818       818       845       845       1,302     1,382
+after routing                 743       553       1,114     1,293     868       825       735       774
+============================  ========  ========  ========  ========  ========  ========  ========  ========
 
 Route-10's and route-11's routed moves of macro taps and port registers change clock arrivals after the
 route, and the repair that follows on the extracted wires added 1,114 and 1,293 buffers where route-6's
@@ -107,3 +107,11 @@ behind the port's buffer. It added 1,302 buffers there against 845 on route-14, 
 against 825. Its routed DEF holds 6,418 cells named as hold buffers, and 115,063 cells besides fill and
 tap cells. Where the 457 more buffers of global route sit was not traced: the change suggests the
 input ports, but it was not read from the layout.
+
+Route-16 is route-15's flow on the repaired reorder RTL, with the SRAMs' setup and hold checks derated
+by 10% (55 ps of hold at each macro input where route-15 timed 50). The repair behind the tree added
+6,956 buffers against 4,478, and the layout holds 9,141 in all by the logs. Its routed DEF holds 9,124
+cells named as hold buffers, and 119,107 cells besides fill, decap and tap cells. The 5 ps of macro hold
+is the likely cause of most of the 2,478 more behind the tree, since about 4,000 macro inputs were
+repaired to 50 ps before, but the buffers were not classed by endpoint on route-16, so that is not
+shown.
