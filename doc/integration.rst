@@ -165,10 +165,10 @@ the rows. The chip grid connects to them from above. Signals use M1 to M7 only. 
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
-pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 1.55% on VDD and 1.79% on
-VSS in run signoff-8 (route-15), at the workload's power. The drops of the two levels add, so the chip's
+pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 2.04% on VDD and 1.75% on
+VSS in run signoff-9 (route-16), at the workload's power. The drops of the two levels add, so the chip's
 grid must deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the
-block at 2.7%, or 1.21% (7.6 mV) on VSS against the measured figures. The chip feeds the M9 pairs from above through the
+block at 2.7%, or 0.96% (6.0 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
 pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
 static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 

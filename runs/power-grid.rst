@@ -106,12 +106,12 @@ is too; each stack has four cuts in a row where it had five, and the cut resista
 a quarter. The whole sign-off runs signoff-4 (route-10) and signoff-5 (route-11) read the static drop
 with ideal supplies on the 126 M9 pin shapes of each net:
 
-=====================  =====================  =====================  =====================  =====================  =====================
-Rail                   signoff-2 (route-5)    signoff-4 (route-10)   signoff-5 (route-11)   signoff-6 (route-13)   signoff-8 (route-15)
-=====================  =====================  =====================  =====================  =====================  =====================
-VDD                    1.95%                  2.55%, 17.8 mV         2.55%, 17.9 mV         1.55%, 10.9 mV         1.55%, 10.9 mV
-VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV         1.89%, 13.2 mV         1.86%, 13.0 mV         1.79%, 12.5 mV
-=====================  =====================  =====================  =====================  =====================  =====================
+=====================  =====================  =====================  =====================  =====================  =====================  =====================
+Rail                   signoff-2 (route-5)    signoff-4 (route-10)   signoff-5 (route-11)   signoff-6 (route-13)   signoff-8 (route-15)   signoff-9 (route-16)
+=====================  =====================  =====================  =====================  =====================  =====================  =====================
+VDD                    1.95%                  2.55%, 17.8 mV         2.55%, 17.9 mV         1.55%, 10.9 mV         1.55%, 10.9 mV         2.04%, 14.3 mV
+VSS                    2.06%, 14.4 mV         1.89%, 13.2 mV         1.89%, 13.2 mV         1.86%, 13.0 mV         1.79%, 12.5 mV         1.75%, 12.2 mV
+=====================  =====================  =====================  =====================  =====================  =====================  =====================
 
 Both rails stay under the 2.7% aimed at and the specification's 3%. VDD rose by 0.6 points with the
 fewer cuts; VSS fell, for a reason that these runs do not show (the route and the hold buffers also
@@ -119,5 +119,9 @@ changed between route-5 and route-10). On route-13 the south macros stand over a
 script unchanged); signoff-6 reads the drop over 129 M9 pin shapes of each net where signoff-5 read 126,
 and VDD falls by one point. Which pairs were added, and where VDD's worst point lay on each layout, were
 not traced. Route-15 keeps route-13's grid; signoff-8 reads VDD's worst point at the link memory
-(285.7, 109.3 um) and VSS's at a macro clock drive buffer (319.5, 135.0 um).
+(285.7, 109.3 um) and VSS's at a macro clock drive buffer (319.5, 135.0 um). Route-16 keeps the same
+grid with 4,044 more cells, most of them hold buffers, and 0.7 mW more at TT over the workload.
+Signoff-9 reads VDD's worst point at a clock buffer of the tree (185.5, 200.6 um), half a point above
+signoff-8, and VSS's at the link memory (285.7, 109.0 um). Why VDD's worst point moved there was not
+traced.
 

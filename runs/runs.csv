@@ -93,3 +93,5 @@ signoff-7,make signoff from a clean checkout of efc64e7 on route-14; stopped aft
 route-15,detailed route: route-14's flow with the signal ports' nets kept from global route on and the congested-gcell step keeping its blockages (e894c79),0.020,0.0,0.007,0,0,,global-route.rst
 signoff-8,make signoff from a clean checkout of e894c79 on route-15 (both modes); SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst
 release-2,signoff run --release on 68ffbcf (route-15) in signoff-8's checkout; SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst
+route-16,detailed route: route-15's flow on the repaired reorder RTL with the SRAM checks derated by 10% (822955a); placed setup -0.030 ns,0.005,0.0,0.007,0,0,,global-route.rst
+signoff-9,make signoff in a clean clone of 7f42463 on route-16 (both modes); SIGNOFF PASS,0.0059,0.0,0.0071,0,0,,signoff.rst

@@ -559,3 +559,82 @@ Its figures equal signoff-8's. Commit 68ffbcf is release 1.1: layout route-15 fr
 signed off by signoff-8 (``make signoff`` from a clean checkout, with the project's own steps) and
 release-2. The project's own steps were not run again in release-2; they ran in signoff-8 on the same
 flow inputs.
+
+Ninth run (signoff-9)
+---------------------
+
+Run signoff-9 is ``make signoff`` with ``--record`` on 8 threads for the flow and 6 cores for the
+sign-off command. It judged layout route-16, built by ``make final views`` in a clean clone of commit
+822955a: the repaired reorder RTL of commit e65c617 and the constraints that derate the SRAMs' setup
+and hold checks by 10%, on route-15's flow. The clone was then brought forward to commit 7f42463, which
+adds the testbench's new tests and documents, and ``make signoff`` found every stage's inputs unchanged.
+Route-16's DEF has the SHA-256 beginning ``965631d9``. Global route started detailed routing with no
+congested gcell, and the router left no violation. The first start asked for ``--record`` and
+``--release`` together, which the command refuses (``SIGNOFF ERROR``: a release compares figures with the
+record, so the record is written in a run of its own). The run took 57 minutes (05:12 to 06:09).
+``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 615 s
+   PASS  slack        36 of 36 items passed, 618 s
+   PASS  ir           2 of 2 items passed, 1503 s
+   PASS  gatesim      24 of 24 items passed, 1820 s
+   PASS  clocks       16 of 16 items passed, 3052 s
+   PASS  mutants      2 of 2 items passed, 3166 s
+   PASS  drc          3 of 3 items passed, 3399 s
+           note: the deck ran on 324 of the die's 1617 windows; --seed draws others
+           note: 251431 markers lie in 20 rules that stock blocks break too, and are not judged
+   figures: ... synth_cells=93779 power_mw=312.14 period_ns=0.71111 setup_slack_ns=0.005928 hold_slack_ns=0.007089
+   SIGNOFF PASS goldeneye_pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+================================  ===============================  ===============================
+Check                             signoff-8 (route-15)             signoff-9 (route-16)
+================================  ===============================  ===============================
+setup, SS, ``func``               +18.0 ps                         +5.9 ps
+hold, SS / TT / FF                +21.0 / +11.9 / +6.5 ps          +19.9 / +12.5 / +7.1 ps
+port skew, most from the mean     17.5 ps at SS, 15.1 at TT, 13.6  18.4 ps at SS, 16.3 at TT, 15.9
+(at most 35.6 ps)                 at FF (16 of 16 clock items)     at FF (16 of 16 clock items)
+clock slew at TT (at most 60 ps)  34.4 ps                          46.8 ps
+static IR drop, VDD / VSS         1.55% (10.9 mV) / 1.79%          2.04% (14.3 mV) / 1.75%
+                                  (12.5 mV)                        (12.2 mV)
+DRC beyond stock blocks           none (246,779 markers in 20      none (251,431 markers in 20
+                                  stock rules)                     stock rules)
+router violations, opens, shorts  0 (119,769 signal nets)          0 (123,815 signal nets)
+gate-level simulation             24 runs, passed                  24 runs, passed
+mutants                           28 of 30, 19 of 20 (survivors    28 of 30, 19 of 20 (survivors
+                                  18, 25, 107)                     18, 25, 107)
+power at TT over the workload     311.4 mW                         312.1 mW
+cells at synthesis                93,638                           93,779
+cell area                         21,614 um2                       22,104 um2
+================================  ===============================  ===============================
+
+The worst setup path at SS is an input into its skid buffer, ``tm_in_tdata[112]`` into
+``u_tm_in_skid.out_data[171]``; the worst hold at FF is the reorder output's token register into the scan
+input of ``u_reorder.u_output_skid.out_data[174]``. Sign-off's effective constraints of both modes hold
+``set_timing_derate -cell_check`` of 1.10 early and late on each of the five SRAM cells. In the flow's
+timer on route-16's extraction (the command of ``make check-routed-slack``, with every SRAM input pin as
+an endpoint), the worst macro input has 11.0 ps of hold at FF against a library hold time of 55.00 ps,
+and 24.9 ps of setup at SS against -55.00 ps.
+
+The project's own steps of the same run all passed on route-16: the views check (every model within
+2.71, 2.70 and 2.72 ps of the routed block at SS, TT and FF, 46 port groups), routed timing on
+sign-off's extraction (setup +5 ps at SS, hold +7 ps at FF), the clock report (port registers 26.3 ps at
+SS and 18.9 ps at FF; macros 30.6 to 75.2 ps ahead, median 45.4), the SLVT share (7.2% of the routed
+cells), floorplan and chains (utilization 65.2% over the L), scan shift through all 16 chains, the
+four-state reset run, the latency benches on the unit netlists and on the routed netlist (4 and 5
+cycles), and the netlist proof. In the same checkout, the landing check's other steps were run one by
+one: ``make withdrawn``, ``lint``, ``check-grid``, ``check-route`` and ``contexts`` and sign-off's early
+run on the placed DEF passed, and ``make check-slack`` failed with -30 ps after placement on the repeated
+wire from the end of scan chain 14 to ``scan_out[14]`` (next, -18 ps at
+``u_reorder.u_control.read_waiting``). That check's row now stands in ``signoff/pending``.
+
+What the repair cost against signoff-8: 12.1 ps of setup at SS, half a point of VDD drop, 2,612 more
+hold buffers by the flow's logs (9,141 against 6,529), 490 um2 of cell area and 141 cells at synthesis.
+The memory macros' timing and power rest on their typical-only views and stated figures, so the slack
+at macro pins, the power and the drop are estimates, as in the earlier runs.
+
+Not run in signoff-9: the ``shift`` mode's clock report; DRC on the windows outside this run's one draw
+(1,293 of the 1,617 on route-16).
+
