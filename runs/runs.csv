@@ -95,3 +95,4 @@ signoff-8,make signoff from a clean checkout of e894c79 on route-15 (both modes)
 release-2,signoff run --release on 68ffbcf (route-15) in signoff-8's checkout; SIGNOFF PASS,0.0180,0.0,0.0065,0,0,,signoff.rst
 route-16,detailed route: route-15's flow on the repaired reorder RTL with the SRAM checks derated by 10% (822955a); placed setup -0.030 ns,0.005,0.0,0.007,0,0,,global-route.rst
 signoff-9,make signoff in a clean clone of 7f42463 on route-16 (both modes); SIGNOFF PASS,0.0059,0.0,0.0071,0,0,,signoff.rst
+release-3,signoff run --release on 026e056 (route-16) in signoff-9's checkout; SIGNOFF PASS,0.0059,0.0,0.0071,0,0,,signoff.rst

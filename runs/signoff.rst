@@ -638,3 +638,29 @@ at macro pins, the power and the drop are estimates, as in the earlier runs.
 Not run in signoff-9: the ``shift`` mode's clock report; DRC on the windows outside this run's one draw
 (1,293 of the 1,617 on route-16).
 
+Release run (release-3) and release 1.2
+---------------------------------------
+
+Run release-3 is ``signoff run signoff/goldeneye_pwe.toml --release -j 10`` on commit 026e056, which
+adds signoff-9's record and records to 7f42463 and changes no input of the flow. It ran in signoff-9's
+clone, brought forward to 026e056, where ``make final views`` first found every stage's inputs
+unchanged; it judged that checkout's route-16. The landing check's remaining steps ran beside it in the
+same checkout (signoff record of signoff-9). It took 55 minutes (06:10 to 07:05) and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed, 1169 s
+   PASS  mutants      2 of 2 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 2124 s
+   PASS  clocks       16 of 16 items passed, 2954 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=312.14 period_ns=0.71111 setup_slack_ns=0.005928 hold_slack_ns=0.007089
+   SIGNOFF PASS goldeneye_pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-9's. Commit 026e056 is release 1.2: layout route-16 from the repaired RTL,
+signed off by signoff-9 (``make signoff`` in a clean clone, with the project's own steps) and release-3.
+The project's own steps were not run again in release-3; they ran in signoff-9 on the same flow inputs.
+The next commit lists the placed-timing check's miss in ``signoff/pending`` under the project's own key
+``placed_setup``, which the sign-off command does not judge; release-3 ran with that file empty.
+
