@@ -649,7 +649,7 @@ same checkout (signoff record of signoff-9). It took 55 minutes (06:10 to 07:05)
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed
+   PASS  slack        36 of 36 items passed, 392 s
    PASS  gatesim      24 of 24 items passed, 1169 s
    PASS  mutants      2 of 2 items passed, 1686 s
    PASS  drc          3 of 3 items passed, 2124 s
