@@ -154,4 +154,17 @@ At commit e894c79 (route-15's flow) the landing check ran in a clean clone besid
    pass route: the router left no violation
    19 passed, 0 failed
 
+At commit e6ddb76 (route-16's flow and the 96-context bench) the landing check ran in a clean clone with
+nothing beside it, on 8 threads, and passed 20 of 20 steps in 19.6 minutes; its build folder took 5.2 GB.
+Its routed DEF equals signoff-9's (SHA-256 beginning ``965631d9``), and the placed-timing check passes on
+its ``signoff/pending`` row:
+
+.. code-block:: text
+
+   pass slack: worst setup slack -0.030 ns, no worse than the listed -0.030 ns
+   pass slack: worst setup slack +0.005 ns after routing, slow corner, sign-off's extraction, functional mode
+   pass slack: worst hold slack +0.007 ns after routing, fast corner, sign-off's extraction, functional mode
+   PASS contexts
+   20 passed, 0 failed
+
 Trial and sign-off builds are removed from the machine before a stop.
