@@ -484,7 +484,13 @@ round  cells under new blockages   gcells blocked       gcells marked after
 =====  ==========================  ===================  ====================
 
 Moving a gcell's cells out often fills the gcell beside it, so the count does not fall round by round,
-and a layout with more crowding could end with a gcell left, which ``make check-route`` fails. Route-16's
+and a layout with more crowding could end with a gcell left, which ``make check-route`` fails. A trial
+layout of the RTL before the repair, with the SRAM check derate alone, did end so: one gcell (156.75,
+87.78 um, 8 tracks used of 7) stayed congested after 12 rounds, with no cell left to move from it or
+its neighbours from round 7 on. Two variants of the step were tried on that trial's global route alone:
+routing every net again in a round that blocks nothing new left 1 gcell after 12 rounds, with new ones
+elsewhere on the way, and routing again the 15 nets whose global routes cross the gcell left it as it
+was. Neither was kept. Route-16's
 routed figures, from the own steps of run signoff-9 and the router's report:
 
 ==============================================  =====================  =====================
