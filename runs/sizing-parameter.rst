@@ -8,17 +8,17 @@ project's synthesis script at the slow corner, before scan and layout repair.
 Counts
 ------
 
-========================================  ========  =========  =========================================
-RTL and setting                           contexts  cells      registers
-========================================  ========  =========  =========================================
-first complete RTL                        64        121,262    42,337
-first complete RTL                        16        105,854    35,687
-first complete RTL, inferred clock gates  64        104,458    42,337
-first complete RTL, inferred clock gates  33        94,736     38,112
-RTL after the buffer and resolver changes 64        104,268    42,482
-same RTL, inferred clock gates            64        101,053    42,482
-same RTL (run synth-10)                   33        93,805     38,304
-========================================  ========  =========  =========================================
+=========================================  ========  =========  =========================================
+RTL and setting                            contexts  cells      registers
+=========================================  ========  =========  =========================================
+first complete RTL                         64        121,262    42,337
+first complete RTL                         16        105,854    35,687
+first complete RTL, inferred clock gates   64        104,458    42,337
+first complete RTL, inferred clock gates   33        94,736     38,112
+RTL after the buffer and resolver changes  64        104,268    42,482
+same RTL, inferred clock gates             64        101,053    42,482
+same RTL (run synth-10)                    33        93,805     38,304
+=========================================  ========  =========  =========================================
 
 A context costs about 320 to 340 cells, about half the plan's 600, while the rest of the block is far
 above its estimate. Each register of the kit's scan flop has only a QN output, so nearly every register
