@@ -1119,12 +1119,19 @@ module pwe_reorder_control #(
     end
   end
 
+  // A release held for an unwritten head is lifted by the writer's stored pulse for that context. The
+  // hold reaches the context a cycle after the decision, so a head whose write completes in the cycle of
+  // the decision is not held: its pulse lands first and would leave the context held with its frame whole.
+  logic head_stored_now;
+
+  assign head_stored_now = stored && stored_context == y2_context && closing_slot == y2_head;
+
   // write-back register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
     end else begin
-      block_valid <= is_service && y2_hit && y2_present[0] && head_unwritten;
+      block_valid <= is_service && y2_hit && y2_present[0] && head_unwritten && !head_stored_now;
     end
   end
 
