@@ -1496,6 +1496,104 @@ class pwe_tests;
     send_pw(2, written, 60);
   endtask
 
+  // frames still expected after the bound
+  task expect_released(input string what, input int limit, output int lost);
+    int waited = 0;
+    wait_sources_idle(limit);
+    while (pw_board.outstanding() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    lost = pw_board.outstanding();
+    foreach (pw_board.queues[k]) begin
+      ref_frame waiting[$] = pw_board.queues[k];
+      foreach (waiting[i])
+        if (!waiting[i].optional)
+          fail($sformatf("%s: %s has not left %0d cycles after the last input", what, waiting[i].note, limit));
+    end
+  endtask
+
+  // A frame left behind is released by the pseudowire's next frame, so that the next case starts with
+  // its context empty.
+  task release_left_behind(input int pw, input int lost);
+    if (lost == 0)
+      return;
+    tm_pw_ready_pct = 100;
+    send_pw(pw, model.rx_contexts[pw].expected + 16'd1, 60);
+    wait_quiet(2000);
+  endtask
+
+  // Returns a third of a cycle after an edge. A frame pushed then is offered from the next edge and taken
+  // at the one after.
+  task wait_cycle(input longint target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end
+  endtask
+
+  // Frames 156 to 164 wait behind 155 with tm_pw_out stalled. Frame 155 starts at t0, 165 to 169 are
+  // offered from t0 + 3, 13, 18, 35 and 96, and the output runs from t0 + 65.
+  task release_behind_last_write(input int pw, output int lost);
+    int numbers [5] = '{165, 166, 167, 168, 169};
+    int offsets [5] = '{3, 13, 18, 35, 96};
+    int lengths [5] = '{148, 108, 239, 217, 97};
+    tb_frame gap_frame;
+    longint t0;
+    set_rx_sequence(pw, 155);
+    stall_output();
+    for (int k = 156; k <= 164; k++)
+      send_pw(pw, 16'(k), 101 + 55 * (k - 156));
+    wait_sources_idle();
+    wait_clk(20);
+    gap_frame = net_source.push(pw_frame(pw, 155, inner_frame(pw, 40)), 40'd0);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end while (gap_frame.first_cycle == 0);
+    t0 = gap_frame.first_cycle;
+    foreach (numbers[i]) begin
+      if (offsets[i] > 65) begin
+        wait_cycle(t0 + 64);
+        tm_pw_ready_pct = 30;
+      end
+      wait_cycle(t0 + offsets[i] - 1);
+      send_pw(pw, 16'(numbers[i]), lengths[i], numbers[i] == 169 ? 5 : 0);
+    end
+    expect_released("frames 155 to 169", 2000, lost);
+    release_left_behind(pw, lost);
+  endtask
+
+  // A run waits behind a gap with tm_pw_out stalled, the gap frame releases it, and one more frame follows
+  // after the delay. From 30 cycles after that frame the output takes a beat in about three cycles of ten,
+  // and from 120 cycles later in every cycle.
+  task release_trial(input int pw, input int run_frames, input int delay, output int lost);
+    logic [15:0] e = model.rx_contexts[pw].expected;
+    tb_frame last;
+    // An inner frame of four words under an MPLS header without UDP can end its write in the cycle in
+    // which its release is decided.
+    int format = $urandom_range(7) & 5;
+    stall_output();
+    for (int k = 1; k <= run_frames; k++)
+      send_pw(pw, e + 16'(k), random_length(300, 540));
+    wait_sources_idle();
+    wait_clk(20);
+    send_pw(pw, e, random_length(200, 300));
+    last = net_source.push(pw_frame(pw, e + 16'(run_frames + 1), inner_frame(pw, random_length(97, 128)), format),
+                           40'd0, 0, delay);
+    for (int waited = 0; waited < 2000 && last.last_cycle == 0; waited++)
+      @(posedge clk);
+    wait_clk(30);
+    tm_pw_ready_pct = 30;
+    wait_clk(120);
+    tm_pw_ready_pct = 100;
+    expect_released($sformatf("run of %0d, last frame %0d cycles after the gap", run_frames, delay), 2000, lost);
+    release_left_behind(pw, lost);
+  endtask
+
+  // runs of 4 to 12 frames against delays of 0 to 60 cycles, each delay three times
+  localparam int RELEASE_TRIALS = 183;
+
   // releases right behind buffer, link and slot-pointer writes
   task test_release();
     setup_network(0, 4);
@@ -1526,6 +1624,22 @@ class pwe_tests;
         lengths.push_back(60);
       release_round(12, 60, lengths, 20);
       wait_quiet();
+    end
+
+    phase("a frame becomes the next to release while its last words are written, with tm_pw_out backed up");
+    begin
+      int lost;
+      int cases_lost = 0;
+      set_rx_context(4, rx_entry(1, 1, 1, 1, 1));
+      release_behind_last_write(4, lost);
+      cases_lost += lost != 0;
+      for (int trial = 0; trial < RELEASE_TRIALS; trial++) begin
+        release_trial(4, 4 + trial % 9, trial % 61, lost);
+        cases_lost += lost != 0;
+      end
+      set_ready(100);
+      if (cases_lost != 0)
+        fail($sformatf("%0d of %0d cases left a frame behind", cases_lost, RELEASE_TRIALS + 1));
     end
     check_reorder_counters();
   endtask
