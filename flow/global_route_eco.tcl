@@ -4,10 +4,12 @@
 # takes the gcells that the router marks as congested, puts a placement blockage over each, runs detailed
 # placement, which moves the cells under them to the nearest free sites, and routes the nets of the moved
 # cells again. The blockages of earlier rounds stay until the last round, so that no cell comes back into
-# a gcell once cleared, and a gcell still congested once cleared has the gcells around it blocked; then
-# all are removed. It stops when the router marks no gcell, or after the last round, and writes what is
-# left to the report that the flow's route check reads.
-set eco_rounds 12
+# a gcell once cleared; then all are removed. It stops when the router marks no gcell, or after the last
+# round, and writes what is left to the report that the flow's route check reads.
+#
+# A gcell that is marked again has the square of gcells around it blocked, one gcell wider each time, since
+# once a ring is blocked, blocking it again moves no cell.
+set eco_rounds 20
 set eco_out $::env(REPORTS_DIR)/5_1_grt_overflow.txt
 file delete -force $eco_out
 
@@ -75,22 +77,22 @@ eco_list $eco_block $eco_gcells
 
 set eco_round 0
 set eco_blocked [dict create]
+set eco_level [dict create]
 while {[llength $eco_gcells] > 0 && $eco_round < $eco_rounds} {
   incr eco_round
   set cells 0
   foreach g $eco_gcells {
     lassign $g x1 y1 x2 y2
-    # a gcell still congested when cleared already passes the block to the gcells around it
-    set boxes [list [list $x1 $y1 $x2 $y2]]
-    if {[dict exists $eco_blocked [lindex $boxes 0]]} {
-      set w [expr {$x2 - $x1}]
-      set h [expr {$y2 - $y1}]
-      set boxes {}
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          lappend boxes [list [expr {$x1 + $dx * $w}] [expr {$y1 + $dy * $h}] [expr {$x2 + $dx * $w}] \
-            [expr {$y2 + $dy * $h}]]
-        }
+    set key [list $x1 $y1 $x2 $y2]
+    set level [expr {[dict exists $eco_level $key] ? [dict get $eco_level $key] + 1 : 0}]
+    dict set eco_level $key $level
+    set w [expr {$x2 - $x1}]
+    set h [expr {$y2 - $y1}]
+    set boxes {}
+    for {set dx -$level} {$dx <= $level} {incr dx} {
+      for {set dy -$level} {$dy <= $level} {incr dy} {
+        lappend boxes [list [expr {$x1 + $dx * $w}] [expr {$y1 + $dy * $h}] [expr {$x2 + $dx * $w}] \
+          [expr {$y2 + $dy * $h}]]
       }
     }
     foreach box $boxes {
