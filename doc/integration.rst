@@ -18,21 +18,21 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-16, the clock report of run
-signoff-9's steps, on the wires extracted as sign-off extracts them):
+registers, is the latency that the port budgets count from (route-18, the clock report of run
+signoff-10's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   448.1 ps             282.9 ps             431.0 to 484.4 ps (38,355)
-``pclk``  128.0 ps             76.6 ps              126.7 to 129.5 ps (96)
+``clk``   436.5 ps             275.7 ps             414.5 to 466.7 ps (38,355)
+``pclk``  133.8 ps             80.0 ps              132.8 to 134.4 ps (96)
 ========  ===================  ===================  ===============================
 
-The ``clk`` tree is built balanced, so its insertion delay is 58 ps longer at SS than on the layout of
-release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 26.3 ps of each other at SS
-(440.2 to 466.5 ps) and 18.9 ps at FF (2,820 registers), and sign-off's port-skew items pass (run
-signoff-9). The project aims at 35.6 ps for the spread. The SRAMs are clocked 30.6 to 75.2 ps ahead of
-the mean register at SS (5.9 to 41.9 ps at FF).
+The ``clk`` tree is built balanced, so its insertion delay is 47 ps longer at SS than on the layout of
+release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 25.5 ps of each other at SS
+(423.2 to 448.7 ps) and 18.8 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
+signoff-10). The project aims at 35.6 ps for the spread. The SRAMs are clocked 27.1 to 62.7 ps ahead of
+the mean register at SS (6.1 to 38.4 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block
@@ -165,10 +165,10 @@ the rows. The chip grid connects to them from above. Signals use M1 to M7 only. 
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
-pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 2.04% on VDD and 1.75% on
-VSS in run signoff-9 (route-16), at the workload's power. The drops of the two levels add, so the chip's
+pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 1.91% on VDD and 1.90% on
+VSS in run signoff-10 (route-18), at the workload's power. The drops of the two levels add, so the chip's
 grid must deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the
-block at 2.7%, or 0.96% (6.0 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
+block at 2.7%, or 1.09% (6.9 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
 pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
 static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 
@@ -254,7 +254,8 @@ run: within 2.83 ps at SS, 2.85 ps at TT and 2.90 ps at FF over the same 46 port
 route-15, the layout of the signoff-8 run, were written and checked in that run: within 2.78 ps at SS,
 2.79 ps at TT and 2.85 ps at FF over the same 46 port groups. The views of route-16, the layout of the
 signoff-9 run, were written and checked in that run: within 2.71 ps at SS, 2.70 ps at TT and 2.72 ps at
-FF over the same 46 port groups.
+FF over the same 46 port groups. The views of route-18, the layout of the signoff-10 run, were written
+and checked in that run: within 2.88 ps at SS and 2.89 ps at TT and FF over the same 46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

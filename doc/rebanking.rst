@@ -34,22 +34,22 @@ Read path
 
 A read takes four cycles from request to data: the request is registered, the two macros of the bank
 are read, their words are captured in registers in the channel beside them, and the 8:1 bank
-multiplexer feeds the output register ``read_data``. On the routed block (route-16, the layout of run
-signoff-9, the command of ``make read-path`` run on that run's routed DEF, SHA-256
-beginning ``965631d9``, and its extraction; SS with sign-off's extraction and the 10% derate of the
+multiplexer feeds the output register ``read_data``. On the routed block (route-18, the layout of run
+signoff-10, the command of ``make read-path`` run on that run's routed DEF, SHA-256
+beginning ``c44b420a``, and its extraction; SS with sign-off's extraction and the 10% derate of the
 typical-only SRAM views) the worst paths are:
 
 ======================================================  ==========  =============================
 Stage                                                   Slack       Worst path
 ======================================================  ==========  =============================
-macro clock to capture register (read of 239.8 ps)      +391.7 ps   bank 0, upper macro, bit 99
-capture register through the multiplexer to output      +121.7 ps   bank 7 to ``read_data[1]``
+macro clock to capture register (read of 239.8 ps)      +379.5 ps   bank 0, upper macro, bit 112
+capture register through the multiplexer to output      +118.9 ps   bank 6 to ``read_data[253]``
 ======================================================  ==========  =============================
 
 On route-5 the two stages had +366.5 and +80.7 ps, on route-10 +359.5 and +71.6 ps, on route-11
-+359.6 and +71.6 ps, on route-13 +391.5 and +91.8 ps, on route-14 +389.0 and +93.3 ps, and on route-15
-+377.9 and +101.1 ps. In the first path above the macro is clocked at 420.7 ps and its capture register
-at 415.4 ps.
++359.6 and +71.6 ps, on route-13 +391.5 and +91.8 ps, on route-14 +389.0 and +93.3 ps, on route-15
++377.9 and +101.1 ps, and on route-16 +391.7 and +121.7 ps. In the first path above the macro is clocked
+at 417.7 ps and its capture register at 396.3 ps.
 
 The macro read rests on the kit's typical view derated by 10%, so the first figure is an estimate. The
 multiplexer stage sets the read path. Synthesis built it as AND-OR trees over groups of banks that do
@@ -65,7 +65,7 @@ Netlist                                         Run                       Cycles
 RTL of the reorder buffer                       ``make unit``             4
 the reorder buffer synthesized alone            ``make unit-gates``       4
 RTL of the whole block                          ``make latency-final``    4
-routed netlist of the whole block (route-16)    ``make latency-final``    4
+routed netlist of the whole block (route-18)    ``make latency-final``    4
 ==============================================  ========================  ======
 
 The bound is 4 cycles. ``make latency-final`` forces the request at the request registers of the routed
@@ -78,7 +78,7 @@ Area and power
 The 16 macros take 16 x 16.72 x 84.0 = 22,472 um2, against 22,340 um2 for the eight withdrawn ones. The
 memory release gives each 3 mW of static IR current, 48 mW for the buffer. The block's 42 macros take 103.5 mW by these figures. With the
 M9 grid of 0.544-um pairs and via stacks at a cut pitch of 0.14 um, the static drop of the whole block
-is 2.04% on VDD and 1.75% on VSS (run signoff-9, route-16; 2.55% and 1.89% on route-11), under the specification's 3%; the macros'
+is 1.91% on VDD and 1.90% on VSS (run signoff-10, route-18; 2.55% and 1.89% on route-11), under the specification's 3%; the macros'
 power in that figure is the memory release's stated current, so it is an estimate.
 
 Checks that hold the change

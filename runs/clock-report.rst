@@ -360,3 +360,26 @@ resolver frame-holding register of stream 0 (466.5 ps), 8.4 ps after the latest 
 saw, since the step counts 2,809 port registers and the report 2,820; which eleven the step leaves out
 was not traced. The earliest is the first flop of the ``clk`` reset synchronizer (440.2 ps).
 
+
+Route-18 is route-16's flow on the reorder control of commit c017b8e, with the macros' routed moves in
+two phases (commit 6bc1a17). On route-17, the same RTL with one macro phase, three taps joined one tree
+net in that phase and the upper macro of bank 5 on it fell to 19.5 ps ahead, out of the band. On
+route-18 the first macro phase moved 16 taps and the second 6; the lower macro of bank 6 and the upper
+macro of bank 7 had no tree net within reach of their target and kept their taps. The port phases then
+moved 173 and 52 registers (the routing stage's log). Its clock report, from ``make check-clocks`` in
+run signoff-10's steps:
+
+.. code-block:: text
+
+   clock_eco: macros: 0 port registers and 16 macro taps moved
+   clock_eco: macros: 0 port registers and 6 macro taps moved
+   clock_eco: 2809 port registers, mean register 436.3 ps; routed arrival 422.1 to 468.6 ps; 173 moved to another net
+   clock_eco: 2809 port registers, mean register 436.4 ps; routed arrival 416.0 to 451.8 ps; 52 moved to another net
+   pass port-skew-clk-slow: skew 25.5 ps over 2821 port registers (423.2 to 448.7 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 18.8 ps over 2821 port registers (269.5 to 288.3 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 27.1 ps (u_reorder.u_buffer.g_bank[6].u_sram_lo.u_macro),
+     median 45.1 ps, most 62.7 ps (u_mac_table.g_way[0].u_sram_hi.u_macro), bar 20 to 80 ps
+
+The registers as a whole spread 52.2 ps at SS (414.5 to 466.7 ps, mean 436.5 ps). The earliest port
+registers are the access input's skid registers, the latest the network input's. At FF the
+macros lead by 6.1 to 38.4 ps; the upper macros of banks 4 and 5 lead by 6.9 and 6.1 ps there.

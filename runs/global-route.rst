@@ -506,3 +506,57 @@ hold buffers (flow's logs)                      6,529                  9,141
 cells after routing besides fill and tap        115,063                119,107
 ==============================================  =====================  =====================
 
+
+Route-17 and route-18
+---------------------
+
+Route-17 is route-16's flow on the reorder control of commit c017b8e, in which a head whose write
+completes in the cycle of a release decision is no longer held. After the repairs of global route the
+router marked congested gcells under the bottom edges of ``rx_context[0]`` and MAC way 3 (x 217 to 238,
+y 141 to 151 um), and four of them were still marked after the step's 12 rounds, so ``make check-route``
+failed. A gcell marked a second time had its ring of eight gcells blocked, and once that ring was
+blocked, later rounds moved no cell. Route-17 also ended with routed setup at -13 ps and one macro
+19.5 ps ahead of the registers (clock report), and was not run further.
+
+Since commit 6bc1a17, each time a gcell is marked again the blocked square grows by one gcell on each
+side, and the step has up to 20 rounds. On route-17's placement it cleared every gcell in 9 rounds. On
+route-16's placement, as a trial of the global-route stage alone, it cleared them in 12 rounds (the old
+step took 10). Route-18 is the flow of commit 6bc1a17, built in run signoff-10's clean clone
+(8 threads); an earlier build of the same flow in the working checkout gave the same figures. Its
+rounds, from the stage's log:
+
+=====  ==========================  ===================  ====================
+round  cells under new blockages   gcells blocked       gcells marked after
+=====  ==========================  ===================  ====================
+1      62                          17                   31
+2      126                         53                   22
+3      185                         108                  11
+4      49                          125                  8
+5      69                          150                  6
+6      37                          162                  4
+7      12                          166                  2
+8      6                           168                  1
+9      2                           169                  0
+=====  ==========================  ===================  ====================
+
+The router marked 11 gcells after the repairs, and the 548 cells under the blockages moved by at most
+2.6 um.
+
+The routed repairs of route-18 end with a setup repair and a second hold repair on the wires of the hold
+repair's route (``flow/route_repair.tcl``). In the routing stage's log the hold repair left setup at
+-18.41 ps, the setup repair (119 cells resized) brought it to +4.47 ps, and the second hold repair
+inserted 109 buffers, with hold at +5.62 ps. Route-18's routed figures, from the own steps of run
+signoff-10 and the router's report:
+
+==============================================  =====================  =====================
+figure                                          route-16               route-18
+==============================================  =====================  =====================
+gcells congested when detailed routing starts   0                      0
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +5 ps                  +15 ps
+routed hold at FF, sign-off's extraction        +7 ps                  +6 ps
+port registers of ``clk``, spread at SS / FF    26.3 / 18.9 ps         25.5 / 18.8 ps
+macros ahead of the mean register at SS         30.6 to 75.2 ps        27.1 to 62.7 ps
+hold buffers (flow's logs)                      9,141                  11,693
+cells after routing besides fill and tap        119,107                121,181
+==============================================  =====================  =====================

@@ -115,3 +115,12 @@ cells named as hold buffers, and 119,107 cells besides fill, decap and tap cells
 is the likely cause of most of the 2,478 more behind the tree, since about 4,000 macro inputs were
 repaired to 50 ps before, but the buffers were not classed by endpoint on route-16, so that is not
 shown.
+
+Route-18 is route-16's flow on the reorder control of commit c017b8e, with a setup repair and a second
+hold repair after the routed hold repair (global-route record). By the logs it holds 11,693 hold buffers:
+24 at placement, 8,471 behind the tree, 1,932 at global route and 1,266 after routing (1,157 in the
+first routed repair, 109 in the second). Its routed DEF holds 11,699 cells named as hold buffers, and
+121,181 cells besides fill, decap and tap cells. The RTL differs from route-16's in the condition of one
+register of the reorder control, yet the repair behind the tree added 1,515 more buffers than on
+route-16 and the one at global route 550 more. The placement differs throughout, since the netlist
+changed, but which endpoints took the extra buffers was not traced.

@@ -125,3 +125,7 @@ Signoff-9 reads VDD's worst point at a clock buffer of the tree (185.5, 200.6 um
 signoff-8, and VSS's at the link memory (285.7, 109.0 um). Why VDD's worst point moved there was not
 traced.
 
+
+Route-18 keeps the same grid with 2,074 more cells than route-16 besides fill, decap and tap cells.
+Signoff-10 reads 1.91% (13.3 mV) on VDD, at a clock buffer of the tree (449.9, 81.3 um), and 1.90%
+(13.3 mV) on VSS, at a macro clock drive buffer (73.7, 152.3 um), at 312.0 mW at TT over the workload.
