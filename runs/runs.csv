@@ -99,3 +99,4 @@ release-3,signoff run --release on 026e056 (route-16) in signoff-9's checkout; S
 route-17,detailed route: route-16's flow on the reorder control of c017b8e; 4 congested gcells left after the 12 rounds of the clearing step and one macro 19.5 ps ahead (failed),-0.013,,,4,,,global-route.rst
 route-18,detailed route: route-17 with the widening clearing step (20 rounds) and two macro clock phases and a setup repair after the routed hold repair (6bc1a17); placed setup -0.030 ns,0.015,0.0,0.006,0,0,,global-route.rst
 signoff-10,make signoff in a clean clone of 6bc1a17 on route-18 (both modes); SIGNOFF PASS,0.0153,0.0,0.0056,0,0,,signoff.rst
+release-4,signoff run --release on 917fa39 (route-18) in signoff-10's checkout; SIGNOFF PASS,0.0153,0.0,0.0056,0,0,,signoff.rst
