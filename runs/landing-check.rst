@@ -167,4 +167,18 @@ its ``signoff/pending`` row:
    PASS contexts
    20 passed, 0 failed
 
+At commit 917fa39 (route-18's flow, the release-decision repair and its test) the landing check ran in a
+clean clone on 8 threads, beside the last 20 minutes of run release-4, and passed 20 of 20 steps in
+30.5 minutes; its build folder took 5.1 GB. Its routed DEF equals signoff-10's (SHA-256 beginning
+``c44b420a``), and ``make contexts`` passes the 96-context bench in it (``+test=bursts``, 121,982 cycles):
+
+.. code-block:: text
+
+   pass route: global route left no congested gcell before detailed routing
+   pass route: the router left no violation
+   pass slack: worst setup slack -0.030 ns, no worse than the listed -0.030 ns
+   pass slack: worst setup slack +0.015 ns after routing, slow corner, sign-off's extraction, functional mode
+   pass slack: worst hold slack +0.006 ns after routing, fast corner, sign-off's extraction, functional mode
+   20 passed, 0 failed
+
 Trial and sign-off builds are removed from the machine before a stop.
