@@ -699,6 +699,7 @@ module pwe_reorder_control #(
   logic y1_abort;
   logic [1:0] tail_kind_now;
   logic resync_now;
+  logic discard_now;
   logic held_arriving;
 
   assign own_flush = a_hit && flush_active && flush_context == a_context;
@@ -709,6 +710,9 @@ module pwe_reorder_control #(
   assign room_buffer = 12'(free_count) >= 12'(FRAME_CHUNKS) * (12'(storing) + 12'(wb_storing) + 12'd1);
   assign tail_kind_now = tail_kind;
   assign resync_now = !y1_op.payload[9] && (tail_kind_now == TAIL_HOLD ? y1_op.payload[8] : tail_kind_now == TAIL_STALE && base_stale == 3'd7);
+  // an errored frame held beyond the window gives its chunks back through the release
+  // queue, so like a resynchronizing one it waits for room there
+  assign discard_now = y1_op.payload[9] && tail_kind_now == TAIL_HOLD && y1_op.payload[8];
 
   // A sequence command waits for a held frame of its pseudowire, whose resynchronization
   // after the command's flush would find no context and overwrite the command's number.
@@ -722,7 +726,7 @@ module pwe_reorder_control #(
         y1_abort = tail_pending || !room_header || (reason == REASON_PASS && (own_flush || !room_frame || (head_store && !room_buffer)));
       end
       KIND_TAIL: begin
-        y1_abort = resync_now && (a_hit ? flush_active : !room_release);
+        y1_abort = (resync_now && (a_hit ? flush_active : !room_release)) || (discard_now && !room_release);
       end
       KIND_SEQUENCE: begin
         y1_abort = a_hit && (flush_active || held_arriving);
