@@ -92,7 +92,8 @@
       "+test=reset_apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=release"
+      "+test=release",
+      "+test=discard"
     ],
     "timescale": "1ps/1ps"
   },

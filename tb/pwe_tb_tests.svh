@@ -1644,6 +1644,216 @@ class pwe_tests;
     check_reorder_counters();
   endtask
 
+  // an MPLS header of one label and the control word, as format 0 of pw_frame builds it
+  localparam int PW_HEADER_BYTES = 22;
+
+  // sequence numbers run from 1 to 65535, so a step across the wrap skips 0
+  function logic [15:0] sequence_ahead(input logic [15:0] number, input int steps);
+    return 16'((int'(number) - 1 + steps) % 65535 + 1);
+  endfunction
+
+  // tm_pw_out takes a beat in about one cycle of 25, on a pattern that no seed changes
+  logic [31:0] sparse_state;
+
+  function void sparse_ready_step();
+    sparse_state ^= sparse_state << 13;
+    sparse_state ^= sparse_state >> 17;
+    sparse_state ^= sparse_state << 5;
+    tm_pw_ready_pct = sparse_state % 25 == 0 ? 100 : 0;
+  endfunction
+
+  task wait_cycle_sparse(input longint target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      sparse_ready_step();
+    end
+  endtask
+
+  // lost frames are reported once, then forgotten
+  task forget_lost(input int lost);
+    if (lost == 0)
+      return;
+    pw_board.make_optional();
+    pw_board.drop_optional();
+  endtask
+
+  task check_error_drops(input logic [31:0] earlier, input int errored, input string what);
+    logic [31:0] after;
+    counter_read(pwe_pkg::EV_REORDER_ERROR_DROP, after);
+    if (after - earlier != 32'(errored))
+      fail($sformatf("%s: EV_REORDER_ERROR_DROP rose by %0d, want %0d", what, after - earlier, errored));
+  endtask
+
+  task check_sequence_state(input int pw, input logic [15:0] expected, input logic [2:0] stale_run,
+                            input string what);
+    rx_context_t c = model.rx_context_read(pw);
+    if (c.expected != expected || c.stale_run != stale_run)
+      fail($sformatf("%s: the model holds expected %0d and stale run %0d for pseudowire %0d, want %0d and %0d",
+                     what, c.expected, c.stale_run, pw, expected, stale_run));
+    check_rx_context(pw, what);
+  endtask
+
+  // net_in frame sizes with their headers, and the errored frames of b with their offsets from t0
+  localparam int DISCARD_RUN_BYTES [12] = '{84, 429, 213, 120, 356, 172, 298, 96, 401, 250, 147, 333};
+  localparam int DISCARD_NUMBERS [9] = '{703, 1402, 369, 1231, 1678, 213, 263, 524, 1243};
+  localparam int DISCARD_OFFSETS [9] = '{29, 34, 153, 420, 444, 469, 492, 514, 538};
+  localparam int DISCARD_BYTES [9] = '{148, 201, 116, 180, 133, 167, 122, 190, 155};
+  localparam int DISCARD_READY_FROM = 530;
+
+  // directed case of errored frames behind a backed-up release
+  task discard_directed(input int a, input int b, output bit failed);
+    int lost;
+    int errors_before = bench_errors;
+    int misplaced_before = pw_board.errors;
+    tb_frame gap_frame;
+    tb_frame errored[$];
+    logic [31:0] drops_before;
+    longint t0;
+    string starts;
+    set_rx_sequence(a, 1);
+    set_rx_sequence(b, 1);
+    counter_read(pwe_pkg::EV_REORDER_ERROR_DROP, drops_before);
+    tm_pw_ready_pct = 100;
+    for (int k = 2; k <= 13; k++)
+      send_pw(a, 16'(k), DISCARD_RUN_BYTES[k - 2] - PW_HEADER_BYTES);
+    wait_quiet();
+    if (!model.reorder.exists(a))
+      fail("directed case: frames 2 to 13 took no context");
+
+    sparse_state = 32'h2545_f491;
+    wait_cycle_sparse(cycle + 2);
+    gap_frame = net_source.push(pw_frame(a, 1, inner_frame(a, 68 - PW_HEADER_BYTES)), 40'd0);
+    errored.push_back(net_source.push(pw_frame(a, 532, inner_frame(a, 684 - PW_HEADER_BYTES)), 40'd0, 1));
+    do
+      wait_cycle_sparse(cycle + 1);
+    while (gap_frame.first_cycle == 0);
+    t0 = gap_frame.first_cycle;
+
+    foreach (DISCARD_NUMBERS[i]) begin
+      if (DISCARD_OFFSETS[i] > DISCARD_READY_FROM) begin
+        wait_cycle_sparse(t0 + DISCARD_READY_FROM);
+        tm_pw_ready_pct = 100;
+        wait_cycle(t0 + DISCARD_OFFSETS[i] - 1);
+      end else begin
+        wait_cycle_sparse(t0 + DISCARD_OFFSETS[i] - 1);
+      end
+      errored.push_back(net_source.push(pw_frame(b, 16'(DISCARD_NUMBERS[i]),
+                                                 inner_frame(b, DISCARD_BYTES[i] - PW_HEADER_BYTES)), 40'd0, 1));
+    end
+    expect_released("directed case, frames 1 to 13", 2000, lost);
+
+    forget_lost(lost);
+    wait_clk(100);
+    check_error_drops(drops_before, errored.size(), "directed case");
+    check_sequence_state(a, 14, 0, "directed case, a after its run");
+    check_sequence_state(b, 1, 0, "directed case, b after its errored frames");
+
+    starts = "";
+    foreach (errored[i])
+      starts = {starts, $sformatf(" %0d", errored[i].first_cycle - t0)};
+    $display("directed case: errored frames started at t0 +%s", starts);
+    $display("directed case: %0d frames lost, %0d out of place, %0d failed checks", lost,
+             pw_board.errors - misplaced_before, bench_errors - errors_before - lost);
+    failed = bench_errors + pw_board.errors != errors_before + misplaced_before;
+  endtask
+
+  // one trial with random lengths, numbers and spacing
+  task discard_trial(input int trial, input int pw, input int others[$], output bit failed);
+    int lost;
+    int errors_before = bench_errors;
+    int misplaced_before = pw_board.errors;
+    int checked = others[trial % others.size()];
+    logic [15:0] e = 16'($urandom_range(65535, 1));
+    int run = $urandom_range(14, 8);
+    int count = $urandom_range(12, 6);
+    int own_first = $urandom_range(1);
+    int own_other = $urandom_range(count - 1, 1);
+    logic [31:0] drops_before;
+    logic [63:0] earlier [int];
+    tb_frame last;
+    set_rx_sequence(pw, e);
+    counter_read(pwe_pkg::EV_REORDER_ERROR_DROP, drops_before);
+    foreach (others[i])
+      earlier[others[i]] = model.rx_context_read(others[i]);
+
+    tm_pw_ready_pct = 100;
+    for (int k = 1; k <= run; k++)
+      send_pw(pw, sequence_ahead(e, k), random_length(84, 429) - PW_HEADER_BYTES);
+    wait_quiet();
+
+    tm_pw_ready_pct = 4;
+    wait_clk($urandom_range(4));
+    send_pw(pw, e, random_length(68, 100) - PW_HEADER_BYTES);
+    for (int i = 0; i < count; i++) begin
+      int target = others[$urandom_range(others.size() - 1)];
+      logic [15:0] number = sequence_ahead(model.rx_contexts[target].expected, 64 + $urandom_range(32000));
+      int gap = i == 0 ? $urandom_range(3) : $urandom_range(60);
+      if ((i == 0 && own_first) || i == own_other) begin
+        target = pw;
+        number = sequence_ahead(e, run + 65 + $urandom_range(30000));
+      end
+      last = net_source.push(pw_frame(target, number, inner_frame(target, random_length(116, 700) - PW_HEADER_BYTES)),
+                             40'd0, 1, gap);
+    end
+    for (int waited = 0; waited < 8000 && last.last_cycle == 0; waited++)
+      @(posedge clk);
+    wait_clk($urandom_range(40));
+    tm_pw_ready_pct = 100;
+    expect_released($sformatf("trial %0d", trial), 2000, lost);
+    forget_lost(lost);
+
+    wait_clk(100);
+    check_error_drops(drops_before, count, $sformatf("trial %0d", trial));
+    check_sequence_state(pw, sequence_ahead(e, run + 1), 0, $sformatf("trial %0d, the run's pseudowire", trial));
+    begin
+      rx_context_t c = earlier[checked];
+      check_sequence_state(checked, c.expected, c.stale_run,
+                           $sformatf("trial %0d, a pseudowire without a context", trial));
+    end
+    $display("discard trial %0d: run of %0d, %0d errored frames, %0d frames lost, %0d out of place, %0d failed checks",
+             trial, run, count, lost, pw_board.errors - misplaced_before,
+             bench_errors - errors_before - lost);
+    failed = bench_errors + pw_board.errors != errors_before + misplaced_before;
+  endtask
+
+  localparam int DISCARD_TRIALS = 14;
+
+  // errored frames beyond the window while releases back up behind tm_pw_out
+  task test_discard();
+    bit directed_failed;
+    bit failed;
+    int trials_failed = 0;
+    int others[$];
+    setup_network(0, 2 + DISCARD_TRIALS);
+    for (int pw = 40; pw < 44; pw++) begin
+      set_rx_context(pw, rx_entry(1, 1, 1, 1, 1));
+      set_rx_sequence(pw, 16'($urandom_range(65535, 1)), 3'(pw % 7));
+      others.push_back(pw);
+    end
+    set_rx_context(60, rx_entry(1, 1, 1, 1, 1));
+    set_ready(100);
+
+    phase("errored frames beyond the window of pseudowires with and without a context, behind a backed-up release");
+    discard_directed(0, 1, directed_failed);
+    check_chunks_free(60, "after the directed case");
+
+    phase("trials with random lengths, numbers and spacing");
+    for (int trial = 0; trial < DISCARD_TRIALS; trial++) begin
+      discard_trial(trial, 2 + trial, others, failed);
+      trials_failed += failed;
+    end
+    set_ready(100);
+    foreach (others[i])
+      check_rx_context(others[i], "after the trials, a pseudowire without a context");
+    check_chunks_free(60, "after the trials");
+    if (directed_failed)
+      fail("the directed case failed");
+    if (trials_failed != 0)
+      fail($sformatf("%0d of %0d trials failed", trials_failed, DISCARD_TRIALS));
+    check_reorder_counters();
+  endtask
+
   // stations behind access circuits and pseudowires, learned before traffic starts
   function logic [47:0] access_station(input int ac);
     return 48'h0a00_0000_0100 | 48'(ac);
@@ -2279,6 +2489,7 @@ class pwe_tests;
       "reset_apb": test_reset_apb();
       "random": test_random();
       "release": test_release();
+      "discard": test_discard();
       "bursts": test_bursts();
       default: fail($sformatf("no test named %s", test_name));
     endcase
