@@ -92,8 +92,7 @@
       "+test=reset_apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=release",
-      "+test=discard"
+      "+test=release"
     ],
     "timescale": "1ps/1ps"
   },

@@ -2484,7 +2484,10 @@ class pwe_tests;
       "buffer": test_buffer();
       "contexts": test_contexts();
       "workload": test_workload();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_discard();
+      end
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
       "random": test_random();
