@@ -72,11 +72,11 @@ R16  A 2.5-um sliver lies between the 168-um buffer    minor     A hard placemen
                                                                  sliver of 4.2 um under the notch is blocked.
 R17  The early SRAM clock shrinks to about 30 ps at    minor     One or two hold buffers are budgeted for each     sign-off hold at the
      FF, which leaves about zero hold slack at the               macro input. Each macro takes the nearest tree    fast corner (run
-     macro inputs.                                               point within 12 ps of its target, through a       signoff-10),
+     macro inputs.                                               point within 12 ps of its target, through a       signoff-11),
                                                                  drive buffer where that point is far, and after   ``check-clocks``
                                                                  routing its tap moves on the extracted arrivals   (macro advance,
-                                                                 where it is more than 18 ps off. On route-18 the  route-18)
-                                                                 macros lead by 27 to 63 ps at SS, median 45.
+                                                                 where it is more than 18 ps off. On route-19 the  route-19)
+                                                                 macros lead by 25 to 66 ps at SS, median 43.
 R18  With ``tm_in`` frames A, B, A on one pseudowire,  minor     Each frame in flight is compared.                 ``+test=encap``
      comparing only the previous frame repeats a
      sequence number.

@@ -18,21 +18,21 @@ both      10 ns     scan shift (``shift`` mode)
 ========  ========  =====================================================
 
 The block's own trees start at its clock pins. Their insertion delay, the mean clock arrival at the
-registers, is the latency that the port budgets count from (route-18, the clock report of run
-signoff-10's steps, on the wires extracted as sign-off extracts them):
+registers, is the latency that the port budgets count from (route-19, the clock report of run
+signoff-11's steps, on the wires extracted as sign-off extracts them):
 
 ========  ===================  ===================  ===============================
 Clock     SS, 0.63 V, 100 C    FF, 0.77 V, 0 C      Registers, least to most at SS
 ========  ===================  ===================  ===============================
-``clk``   436.5 ps             275.7 ps             414.5 to 466.7 ps (38,355)
-``pclk``  133.8 ps             80.0 ps              132.8 to 134.4 ps (96)
+``clk``   422.1 ps             259.9 ps             405.8 to 446.1 ps (38,355)
+``pclk``  131.0 ps             78.6 ps              130.4 to 131.9 ps (96)
 ========  ===================  ===================  ===============================
 
-The ``clk`` tree is built balanced, so its insertion delay is 47 ps longer at SS than on the layout of
-release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 25.5 ps of each other at SS
-(423.2 to 448.7 ps) and 18.8 ps at FF (2,821 registers), and sign-off's port-skew items pass (run
-signoff-10). The project aims at 35.6 ps for the spread. The SRAMs are clocked 27.1 to 62.7 ps ahead of
-the mean register at SS (6.1 to 38.4 ps at FF).
+The ``clk`` tree is built balanced, so its insertion delay is 32 ps longer at SS than on the layout of
+release 1.0 (route-11, 389.8 ps). The port registers of ``clk`` lie within 21.4 ps of each other at SS
+(410.7 to 432.1 ps) and 15.2 ps at FF (2,819 registers), and sign-off's port-skew items pass (run
+signoff-11). The project aims at 35.6 ps for the spread. The SRAMs are clocked 25.2 to 65.7 ps ahead of
+the mean register at SS (10.0 to 41.0 ps at FF).
 
 Timing is constrained with 21 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip
 variation. The chip must deliver ``clk`` to the block

@@ -34,22 +34,22 @@ Read path
 
 A read takes four cycles from request to data: the request is registered, the two macros of the bank
 are read, their words are captured in registers in the channel beside them, and the 8:1 bank
-multiplexer feeds the output register ``read_data``. On the routed block (route-18, the layout of run
-signoff-10, the command of ``make read-path`` run on that run's routed DEF, SHA-256
-beginning ``c44b420a``, and its extraction; SS with sign-off's extraction and the 10% derate of the
+multiplexer feeds the output register ``read_data``. On the routed block (route-19, the layout of run
+signoff-11, the command of ``make read-path`` run on that run's routed DEF, SHA-256
+beginning ``4ff63619``, and its extraction; SS with sign-off's extraction and the 10% derate of the
 typical-only SRAM views) the worst paths are:
 
 ======================================================  ==========  =============================
 Stage                                                   Slack       Worst path
 ======================================================  ==========  =============================
-macro clock to capture register (read of 239.8 ps)      +379.5 ps   bank 0, upper macro, bit 112
-capture register through the multiplexer to output      +118.9 ps   bank 6 to ``read_data[253]``
+macro clock to capture register (read of 239.8 ps)      +383.1 ps   bank 0, upper macro, bit 104
+capture register through the multiplexer to output      +118.6 ps   bank 5 to ``read_data[155]``
 ======================================================  ==========  =============================
 
 On route-5 the two stages had +366.5 and +80.7 ps, on route-10 +359.5 and +71.6 ps, on route-11
 +359.6 and +71.6 ps, on route-13 +391.5 and +91.8 ps, on route-14 +389.0 and +93.3 ps, on route-15
-+377.9 and +101.1 ps, and on route-16 +391.7 and +121.7 ps. In the first path above the macro is clocked
-at 417.7 ps and its capture register at 396.3 ps.
++377.9 and +101.1 ps, on route-16 +391.7 and +121.7 ps, and on route-18 +379.5 and +118.9 ps. In the first path above the macro is clocked
+at 401.9 ps and its capture register at 385.6 ps.
 
 The macro read rests on the kit's typical view derated by 10%, so the first figure is an estimate. The
 multiplexer stage sets the read path. Synthesis built it as AND-OR trees over groups of banks that do
@@ -65,7 +65,7 @@ Netlist                                         Run                       Cycles
 RTL of the reorder buffer                       ``make unit``             4
 the reorder buffer synthesized alone            ``make unit-gates``       4
 RTL of the whole block                          ``make latency-final``    4
-routed netlist of the whole block (route-18)    ``make latency-final``    4
+routed netlist of the whole block (route-19)    ``make latency-final``    4
 ==============================================  ========================  ======
 
 The bound is 4 cycles. ``make latency-final`` forces the request at the request registers of the routed

@@ -383,3 +383,22 @@ run signoff-10's steps:
 The registers as a whole spread 52.2 ps at SS (414.5 to 466.7 ps, mean 436.5 ps). The earliest port
 registers are the access input's skid registers, the latest the network input's. At FF the
 macros lead by 6.1 to 38.4 ps; the upper macros of banks 4 and 5 lead by 6.9 and 6.1 ps there.
+
+Route-19 is route-18's flow on the reorder control of commit 4be8a55. The first macro phase moved 7
+taps and the second 8, and the port phases then moved 46 and 22 registers (the routing stage's log).
+Its clock report, from ``make check-clocks`` on the working checkout's build of route-19:
+
+.. code-block:: text
+
+   clock_eco: macros: 0 port registers and 7 macro taps moved
+   clock_eco: macros: 0 port registers and 8 macro taps moved
+   clock_eco: 2808 port registers, mean register 422.0 ps; routed arrival 411.6 to 434.4 ps; 46 moved to another net
+   clock_eco: 2808 port registers, mean register 422.0 ps; routed arrival 409.9 to 431.3 ps; 22 moved to another net
+   pass port-skew-clk-slow: skew 21.4 ps over 2819 port registers (410.7 to 432.1 ps), bar 35.6 ps
+   pass port-skew-clk-fast: skew 15.2 ps over 2819 port registers (254.4 to 269.6 ps), bar 35.6 ps
+   pass macro-advance: slow corner, 42 of 42 macros: least 25.2 ps (u_mac_table.g_way[3].u_sram_lo.u_macro),
+     median 43.1 ps, most 65.7 ps (u_encap.g_tx_context[3].u_sram.u_macro), bar 20 to 80 ps
+
+The registers as a whole spread 40.3 ps at SS (405.8 to 446.1 ps, mean 422.1 ps), against 52.2 ps on
+route-18. The earliest port registers at SS are the traffic manager input's skid registers, the latest
+the MAC table's macro write data. At FF the macros lead by 10.0 to 41.0 ps.

@@ -560,3 +560,38 @@ macros ahead of the mean register at SS         30.6 to 75.2 ps        27.1 to 6
 hold buffers (flow's logs)                      9,141                  11,693
 cells after routing besides fill and tap        119,107                121,181
 ==============================================  =====================  =====================
+
+Route-19
+--------
+
+Route-19 is route-18's flow (commit 6bc1a17) on the reorder control of commit 4be8a55, in which an
+errored frame held beyond the window waits for room in the release request queue. It was built in the
+working checkout on 8 threads and again in run signoff-11's clean clone. After the repairs of global
+route the step that clears congested gcells found none, so it moved no cell:
+
+.. code-block:: text
+
+   global route repair: 0 congested gcells after the repairs
+   global route repair: 0 congested gcells after 0 rounds
+
+In the routing stage's log the routed hold repair inserted 730 buffers and left setup at +2.38 ps. The
+setup repair resized 10 cells (+5.16 ps), and the second hold repair inserted 59 buffers, with hold at
++4.13 ps and setup at +5.03 ps. Route-19's routed figures, from ``make check-route``,
+``make check-routed-slack`` and ``make check-clocks`` on the working checkout's build:
+
+==============================================  =====================  =====================
+figure                                          route-18               route-19
+==============================================  =====================  =====================
+gcells congested when detailed routing starts   0                      0
+router violations                               0                      0
+routed setup at SS, sign-off's extraction       +15 ps                 +9 ps
+routed hold at FF, sign-off's extraction        +6 ps                  +4 ps
+port registers of ``clk``, spread at SS / FF    25.5 / 18.8 ps         21.4 / 15.2 ps
+macros ahead of the mean register at SS         27.1 to 62.7 ps        25.2 to 65.7 ps
+hold buffers (flow's logs)                      11,693                 7,479
+cells after routing besides fill and tap        121,181                116,695
+==============================================  =====================  =====================
+
+Route-19's cell count is that of its routed DEF less fill, decap and tap cells, with the 42 macros
+counted. How route-18's figure counted the macros was not recorded, so the two may differ by 42 in
+that respect.

@@ -124,3 +124,11 @@ first routed repair, 109 in the second). Its routed DEF holds 11,699 cells named
 register of the reorder control, yet the repair behind the tree added 1,515 more buffers than on
 route-16 and the one at global route 550 more. The placement differs throughout, since the netlist
 changed, but which endpoints took the extra buffers was not traced.
+
+Route-19 is route-18's flow on the reorder control of commit 4be8a55, whose RTL differs from route-18's
+in the abort condition of one operation. By the logs it holds 7,479 hold buffers: 21 at placement,
+4,971 behind the tree, 1,698 at global route and 789 after routing (730 in the first routed repair, 59
+in the second). Its routed DEF holds 7,474 cells named as hold buffers, and 116,695 cells besides fill,
+decap and tap cells, the 42 macros included. That is 4,214 fewer buffers than route-18, most of them
+behind the tree (3,500 fewer there), so the count moves by thousands between placements of nearly the
+same netlist. Which endpoints account for the difference was not traced.

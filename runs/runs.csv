@@ -100,3 +100,6 @@ route-17,detailed route: route-16's flow on the reorder control of c017b8e; 4 co
 route-18,detailed route: route-17 with the widening clearing step (20 rounds) and two macro clock phases and a setup repair after the routed hold repair (6bc1a17); placed setup -0.030 ns,0.015,0.0,0.006,0,0,,global-route.rst
 signoff-10,make signoff in a clean clone of 6bc1a17 on route-18 (both modes); SIGNOFF PASS,0.0153,0.0,0.0056,0,0,,signoff.rst
 release-4,signoff run --release on 917fa39 (route-18) in signoff-10's checkout; SIGNOFF PASS,0.0153,0.0,0.0056,0,0,,signoff.rst
+route-19,detailed route: route-18's flow (6bc1a17) on the reorder control of 4be8a55; no congested gcell after global route's repairs; placed setup -0.014 ns,0.009,,0.004,0,0,,global-route.rst
+signoff-11,make signoff in a clean clone of 63e785b on route-19; SIGNOFF FAIL on the design check alone (13 bench runs where at most 12 are taken),0.0070,0.0,0.0040,0,0,,signoff.rst
+signoff-12,make signoff in signoff-11's clone brought forward to 2b9dbf8 on route-19 (flow's inputs unchanged; both modes); SIGNOFF PASS,0.0070,0.0,0.0040,0,0,,signoff.rst
