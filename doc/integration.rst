@@ -165,10 +165,10 @@ the rows. The chip grid connects to them from above. Signals use M1 to M7 only. 
 stacks from the rails to M9 pass M8 over the rows, so the chip routes no signal across the block.
 
 The specification allows a static IR drop of 3% on each rail. Sign-off measures the block from its M9
-pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 1.91% on VDD and 1.90% on
-VSS in run signoff-10 (route-18), at the workload's power. The drops of the two levels add, so the chip's
+pins, held ideal, down to the cells, and the block keeps that share under 2.7%: 1.55% on VDD and 1.75% on
+VSS in run signoff-12 (route-19), at the workload's power. The drops of the two levels add, so the chip's
 grid must deliver each rail to the block's M9 pins within the rest, 0.3% (1.9 mV at 0.63 V) with the
-block at 2.7%, or 1.09% (6.9 mV) on VDD against the measured figures. The chip feeds the M9 pairs from above through the
+block at 2.7%, or 1.25% (7.9 mV) on VSS, the worse rail, against the measured figures. The chip feeds the M9 pairs from above through the
 pad layer, which the abstract leaves free. The memory release gives 103.5 mW of
 static IR current for the block's 42 macros (27 at 3 mW, 15 at 1.5 mW).
 
@@ -256,6 +256,8 @@ route-15, the layout of the signoff-8 run, were written and checked in that run:
 signoff-9 run, were written and checked in that run: within 2.71 ps at SS, 2.70 ps at TT and 2.72 ps at
 FF over the same 46 port groups. The views of route-18, the layout of the signoff-10 run, were written
 and checked in that run: within 2.88 ps at SS and 2.89 ps at TT and FF over the same 46 port groups.
+The views of route-19, the layout of the signoff-11 and signoff-12 runs, were written and checked in
+both: within 2.82 ps at SS and TT and 2.83 ps at FF over the same 46 port groups.
 
 The open ``openroad`` reads the models as written, but times the routed block itself with up to 17.8 ps
 more hold slack at SS (9.0 ps at FF) at some inputs. Against that timer the models are pessimistic by

@@ -78,7 +78,7 @@ Area and power
 The 16 macros take 16 x 16.72 x 84.0 = 22,472 um2, against 22,340 um2 for the eight withdrawn ones. The
 memory release gives each 3 mW of static IR current, 48 mW for the buffer. The block's 42 macros take 103.5 mW by these figures. With the
 M9 grid of 0.544-um pairs and via stacks at a cut pitch of 0.14 um, the static drop of the whole block
-is 1.91% on VDD and 1.90% on VSS (run signoff-10, route-18; 2.55% and 1.89% on route-11), under the specification's 3%; the macros'
+is 1.55% on VDD and 1.75% on VSS (run signoff-12, route-19; 2.55% and 1.89% on route-11), under the specification's 3%; the macros'
 power in that figure is the memory release's stated current, so it is an estimate.
 
 Checks that hold the change

@@ -106,7 +106,6 @@ check takes alone. The clean build reproduced route-10: its DEF has the same SHA
    pass port-skew-clk-slow: listed in signoff/pending: skew 37.4 ps over 2822 port registers (364.9 to 402.2 ps), bar 35.6 ps
    18 passed, 0 failed
 
-
 Sixth and seventh runs
 ----------------------
 
@@ -179,6 +178,21 @@ clean clone on 8 threads, beside the last 20 minutes of run release-4, and passe
    pass slack: worst setup slack -0.030 ns, no worse than the listed -0.030 ns
    pass slack: worst setup slack +0.015 ns after routing, slow corner, sign-off's extraction, functional mode
    pass slack: worst hold slack +0.006 ns after routing, fast corner, sign-off's extraction, functional mode
+   20 passed, 0 failed
+
+At commit 43d5ea1 (route-19's RTL, the errored-frame cases in ``+test=errors`` and signoff-12's records)
+the landing check ran in a clean clone on 8 threads beside the release run release-5 and passed 20 of
+20 steps in 35.4 minutes; its build folder took 5.1 GB. Its routed DEF equals signoff-12's (SHA-256
+beginning ``4ff63619``), and ``make contexts`` passes the 96-context bench in it (``+test=bursts``,
+121,982 cycles):
+
+.. code-block:: text
+
+   pass route: global route left no congested gcell before detailed routing
+   pass route: the router left no violation
+   pass slack: worst setup slack -0.014 ns, no worse than the listed -0.014 ns
+   pass slack: worst setup slack +0.009 ns after routing, slow corner, sign-off's extraction, functional mode
+   pass slack: worst hold slack +0.004 ns after routing, fast corner, sign-off's extraction, functional mode
    20 passed, 0 failed
 
 Trial and sign-off builds are removed from the machine before a stop.

@@ -129,3 +129,8 @@ traced.
 Route-18 keeps the same grid with 2,074 more cells than route-16 besides fill, decap and tap cells.
 Signoff-10 reads 1.91% (13.3 mV) on VDD, at a clock buffer of the tree (449.9, 81.3 um), and 1.90%
 (13.3 mV) on VSS, at a macro clock drive buffer (73.7, 152.3 um), at 312.0 mW at TT over the workload.
+
+Route-19 keeps the same grid. Signoff-12 reads 1.55% (10.9 mV) on VDD and 1.75% (12.2 mV) on VSS,
+both at the link memory (285.7, 109.3 and 109.0 um), at 312.4 mW at TT over the workload. These equal
+signoff-8's figures at the same point; why route-18's worst points lay at a clock buffer and a macro
+clock drive buffer instead was not traced.
