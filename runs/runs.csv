@@ -103,3 +103,4 @@ release-4,signoff run --release on 917fa39 (route-18) in signoff-10's checkout; 
 route-19,detailed route: route-18's flow (6bc1a17) on the reorder control of 4be8a55; no congested gcell after global route's repairs; placed setup -0.014 ns,0.009,,0.004,0,0,,global-route.rst
 signoff-11,make signoff in a clean clone of 63e785b on route-19; SIGNOFF FAIL on the design check alone (13 bench runs where at most 12 are taken),0.0070,0.0,0.0040,0,0,,signoff.rst
 signoff-12,make signoff in signoff-11's clone brought forward to 2b9dbf8 on route-19 (flow's inputs unchanged; both modes); SIGNOFF PASS,0.0070,0.0,0.0040,0,0,,signoff.rst
+release-5,signoff run --release on 43d5ea1 (route-19) in signoff-12's checkout; SIGNOFF PASS,0.0070,0.0,0.0040,0,0,,signoff.rst
